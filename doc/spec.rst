@@ -1,0 +1,342 @@
+Craiova-ATTN specification
+==========================
+
+Craiova-ATTN computes sigmoid attention for one head at a time, beside one
+matrix engine of a vision-transformer training chip. For every query row q and
+key k it forms the score s = q·k, takes p = sigmoid(s·2^scale + bias), and adds
+p·v into 64 running sums. Softmax would need a row maximum and a denominator;
+the sigmoid needs neither, so each of the four slices sums its own quarter of
+the keys and the top simply adds the four partial results. In backward mode
+the slices recompute p, form dP = dO·v on the same multipliers, and emit the
+score gradient dS = dP·p·(1−p) in BF16. The matrix engine does the rest of the
+backward pass.
+
+The block is built in ASAP7 at 1.0 GHz as two levels: the partition
+``attn_slice``, hardened once and placed four times (``u_slice0`` to
+``u_slice3``, west to east), and the top ``attn_engine``. The ports, the load
+stream, the link, the registers, the TAP and the reset rules are in
+:doc:`interface`.
+
+Data flow
+---------
+
+A key row of 64 FP8 values is 512 bits. Key k is kept in slice k mod 4 at slice
+address k div 4, so every slice stays busy for any key count from 1 to 1,024.
+Each slice holds K and V in four 256x128 macros each, and element group g
+(elements 16g to 16g+15) of every key lives in macro g at the key's address. A
+load beat therefore writes all four macros of one store in one cycle, and
+computing reads one macro a cycle.
+
+The top holds 128 query rows (E4M3) and 128 output-gradient rows (E5M2) in two
+macros each. During a pass it reads one 128-bit group of the current query row
+each cycle and broadcasts it on the row bus, together with a slot strobe. A
+slot is one key per slice. The slice multiplies the group with the matching
+group of its key and sums the products over G = 64 / ARRAY_WIDTH cycles (four
+at the planned width of 16). The slice has no key loop of its own: it advances
+one slot per strobe, so the top alone decides the order and the pace.
+
+========== ================================================================
+Unit       Function
+========== ================================================================
+kv_store   K and V stores, eight macros behind BIST collars; read data is
+           registered once before use
+score_array ARRAY_WIDTH FP8 products a cycle, exact fixed-point sum,
+           accumulated over G cycles into one 57-bit score
+sigmoid_unit x = s·2^scale + bias and the piecewise-linear sigmoid
+value_accum ARRAY_WIDTH products p·v a cycle into 64 running sums in flops
+drain      copies the 64 sums at row end and sends one a cycle on the
+           partial bus while the next row accumulates
+grad_unit  dS = dP·p·(1−p) rounded to BF16, one per backward slot
+slice_ctrl slot address, phase and the tags that travel with the data
+load_unit  input and ready registers of the load stream, K and V rows onto
+           the row bus, Q and dO rows into the top's stores
+qdo_store  Q and dO stores, four macros behind BIST collars
+pass_seq   the pass: rows, slots, query and dO groups, output credit room
+reduce     the four partial buses summed exactly and rounded to BF16
+grad_pack  sixteen dS values a link beat, in key order
+link_tx    output FIFO, credit counter and the link registers
+ring_node, cfg_regs  register ring node, SCALE and the per-head BIAS table
+tap, bist_ctrl       IEEE 1149.1 TAP and the March C- controller
+========== ================================================================
+
+Passes and throughput
+---------------------
+
+A pass runs R query rows against N keys, both given in the pass command. Rows
+follow each other with no gap, so the pipeline fill is paid once a pass.
+
+Forward, a slot takes G cycles and a row takes max(G·ceil(N/4), 64) cycles. The
+lower bound of 64 exists because the drain sends one sum a cycle: a row must not
+end before the previous row's 64 sums have left the drain register. Backward, a
+slot takes 2G cycles (q·k, then dO·v) and a row 2G·ceil(N/4) cycles.
+
+With 1,024 keys at ARRAY_WIDTH 16 the interval between rows is therefore 1,024
+cycles forward and 2,048 backward. This steady-state interval is the
+throughput figure; the testbench's workload run measures it between the first
+output beats of consecutive rows of an 8-row pass. With N = 4, a forward row
+still lasts 64 cycles, so short rows run at one row per 64 cycles.
+
+The link can stop the engine. The sequencer issues keys in groups of 16 (four
+slots, which make one dS beat) and holds a group back while the beats already
+issued and not yet sent would fill the output FIFO. A forward row's four
+beats count from its first group. The FIFO therefore never overflows, and with
+credits flowing the check never stalls a row.
+
+Arithmetic
+----------
+
+All arithmetic is exact up to three roundings: x to 2^-12, each p·v term to
+2^-16, and the final BF16 results. The reference model (``model/attn_model.py``)
+implements the rules below bit for bit, and beside it an exact real-valued
+reference.
+
+FP8 inputs
+~~~~~~~~~~
+
+Q, K and V are E4M3 (bias 7, no infinity, NaN is S.1111.111, largest value
+448). dO is E5M2 (bias 15, exponent 31 with a zero mantissa is infinity, with a
+non-zero mantissa NaN, largest value 57,344). Both formats have subnormals. We
+decode a value as M·2^(E−10) for E4M3 and M·2^(E−17) for E5M2, where M is the
+significand with its hidden bit (M = mantissa and E = 1 for a zero exponent).
+
+Scores
+~~~~~~
+
+A dot product of 64 elements is summed exactly as a two's-complement integer
+in units of 2^-25. The sizes follow from the extreme products:
+
+============== ======================= ============== ========
+Dot product    Largest magnitude       Smallest unit  Bits
+============== ======================= ============== ========
+q·k (E4M3²)    64·448² ≈ 1.3·10^7      2^-18          50
+dO·v (E5M2·E4M3) 64·57344·448 ≈ 1.6·10^9 2^-25       57
+============== ======================= ============== ========
+
+The score array uses one 57-bit format for both. NaN and infinity cannot be
+held in a fixed-point sum, so each lane decodes them into flags that travel
+with the result: NaN if any operand is NaN or an infinity meets a zero, and
++Inf or −Inf from an E5M2 infinity times a non-zero finite value (sign is the
+exclusive-or of the operands' signs). +Inf and −Inf together give NaN. q·k can
+only be NaN, because E4M3 has no infinity.
+
+Sigmoid
+~~~~~~~
+
+The sigmoid's argument is
+
+    x = sat( floor(s·2^(scale−13)) + 16·bias )
+
+with s in units of 2^-25, scale a signed 5-bit exponent (−16 to 15), bias a
+signed 16-bit value in units of 2^-8, and x a signed 17-bit value in units of
+2^-12, saturated to [−16, 16). For example scale = −3 divides the score by
+√64 = 8, as usual for 64-element heads.
+
+The fit works on m = |x|. For m below 8 it uses 32 segments of width 0.25:
+with i = m div 1024 and d = m mod 1024 (in units of 2^-12),
+
+    f = A[i] + (D[i]·d + 512) div 1024
+
+where A[i] = round(sigmoid(i/4)·2^16) and D[i] = A[i+1] − A[i]. For m of 8 or
+more, f = A[32]. Then p = f for x ≥ 0 and p = 2^16 − f for x < 0, by the
+symmetry sigmoid(−x) = 1 − sigmoid(x). p is unsigned with 16 fraction bits.
+Over all inputs p lies between 22 and 65,514, so it never reaches 0 or 1.
+The table is generated by ``model/gen_sigmoid_table.py`` into
+``rtl/sigmoid_table.svh``.
+
+The fit stays within 2^-9 of the exact sigmoid of x for every one of the 2^17
+input codes, which ``make model-test`` checks exhaustively (worst error
+7.5·10^-4 at x = −1.37). The bound is held against the sigmoid of the quantized
+x. Against the unrounded argument, the floor of x adds at most 2^-14, and the
+worst case stays at 8.2·10^-4. The secant error of
+a segment of width h is at most h²·max|sigmoid''|/8 ≈ 7.5·10^-4 at h = 0.25,
+and the saturated tail adds at most 1 − sigmoid(8) ≈ 3.4·10^-4, both well
+inside 2^-9 ≈ 1.95·10^-3. Segments of 0.5 would not be (the test shows that
+fit failing). A NaN score gives a NaN p. The reference document's skip rule,
+which clamps the weight from successive score differences, does not apply:
+here each weight depends on its own score only (Pith review of FLASH-D:
+FlashAttention with Hidden Softmax Division, Referee Report, major comment 2).
+
+Forward weighting and sums
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each term p·v_j is formed in units of 2^-16 and its magnitude is rounded to
+the nearest integer, ties away from zero, before v's sign is applied. Because
+every term is rounded on its own, the sums do not depend on the order of
+addition. A slice keeps 64 sums as 34-bit two's complement in units of 2^-16
+(256 keys of at most 448 each need 33 bits of magnitude), each with a sticky
+NaN flag set by a NaN p or a NaN v_j. An empty slot adds nothing.
+
+The top adds the four partial sums exactly (36 bits) and rounds the total to
+BF16, round to nearest even. An exact zero gives +0 (0x0000), and a NaN flag
+from any slice gives the canonical NaN 0x7FC0. The outputs never overflow
+BF16.
+
+Backward
+~~~~~~~~
+
+For each key the slice forms s = q·k and p as above, and dP = dO·v in units of
+2^-25 with its flags. With P the integer value of p, g = P·(2^16 − P) is p(1−p)
+in units of 2^-32, and
+
+    dS = BF16( dP · g · 2^-57 )
+
+with the exact product rounded once, to nearest even. An exact zero gives +0.
+A NaN score or NaN dP gives 0x7FC0, and NaN takes priority over infinity. An
+infinite dP gives infinity of its sign (0x7F80, 0xFF80). The rule that an
+infinite dP times a zero g gives NaN never applies, because p never reaches 0
+or 1, but the model keeps it. An empty slot gives 0x0000. Results stay in the
+normal BF16 range (forward magnitudes from 2^-16 to under 2^19, dS from about
+2^-37 to 2^29), so neither unit handles subnormals or overflow.
+
+Special values, summarized
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+================================== ==============================================
+Input                              Result
+================================== ==============================================
+NaN in q or in k of a valid key    forward: all 64 outputs of the row NaN;
+                                   backward: dS of that key NaN
+NaN in v_j of a valid key          forward: output j NaN; backward: dP NaN, dS NaN
+NaN in dO                          every dS of the row NaN
+±Inf in dO element j               dP infinite unless v_j is zero or NaN (NaN);
+                                   dS ±Inf
+================================== ==============================================
+
+Timing budgets
+--------------
+
+The core clock is 1.0 GHz, the HBM3E pin rate of 8 Gb/s divided by eight, so
+one stack channel fills a 512-bit load beat every cycle. Timing is signed off
+at SS (0.63 V, 100 C) for setup and at SS and FF for hold, with 30 ps setup and
+10 ps hold uncertainty and a 5% derate, early and late, on cells and nets (10%
+on the memories, whose view is typical only).
+
+Each register-to-register stage has about 850 ps of logic and wire: 1,000 ps,
+less 30 ps uncertainty, about 50 ps of derate, and the scan flop's clock-to-Q
+and setup of about 70 ps. At placement, every mode must be within 5% of the
+period (WNS no worse than −50 ps) with scan flops, clock gates, derate and
+uncertainty in.
+
+========================= ======= ======= ==================================
+Interface                 Outside Inside  Note
+========================= ======= ======= ==================================
+load stream in / out      450 ps  550 ps  input and ready registers at the
+                          500 ps  500 ps  south pins
+matrix-engine link        650 ps  350 ps  registers against the east edge
+register ring             1.6 ns  2.4 ns  of the 4 ns period
+TAP and scan pins         40%     60%     of their clock's period
+========================= ======= ======= ==================================
+
+Port budgets count from the mean clock arrival at the block's registers, so
+clock insertion is not charged to them, but the registers on port paths must
+sit within 30 ps of that mean, at the east and south edges alike. The link's
+350 ps leave room only for a clock-to-Q, an output buffer and about 50 um of
+wire, which is why nothing but the link registers sits between them and the
+east pins.
+
+Inside the engine, the slices' pins are registered on both sides. The south
+strip carries the row bus west and the partial, score-gradient and BIST buses
+east with a register stage about every 150 um, so no wire between registers is
+longer than about 200 um.
+
+Clocks and resets
+-----------------
+
+======== ======== ========================================================
+Clock    Period   Domain
+======== ======== ========================================================
+clk      1.0 ns   datapath, memories, BIST, link, load stream
+ring_clk 4.0 ns   ring node, SCALE, BIAS, STATUS
+tck      20 ns    TAP
+======== ======== ========================================================
+
+The three clocks are asynchronous to each other. Every crossing is a
+two-stage synchronizer, a four-phase handshake, or data qualified by a
+synchronized flag:
+
+================================ ==============================================
+Crossing                         Scheme
+================================ ==============================================
+SCALE and BIAS into a pass       four-phase request and acknowledge, data still
+                                 while acknowledge is high
+pass and BIST running to STATUS  two-stage synchronizers (levels)
+BIST request, TAP to core        two-stage synchronizer resetting to one, edge
+                                 detector resetting to one
+BIST status and map, core to TAP busy and done synchronized; pass and map
+                                 qualified by the synchronized done
+================================ ==============================================
+
+Each reset is asserted asynchronously and released through its own two-stage
+synchronizer, and the logic behind it uses synchronous resets, because no
+ASAP7 scan flop has an asynchronous reset. The TAP is the exception: its state,
+instruction and request flops are reset directly by ``tap_trst_n``, as IEEE
+1149.1 requires, since TCK is normally stopped while the chip runs. The slices
+get their reset as a registered signal from the top. What a reset of one
+domain alone does to the others is in :doc:`interface`.
+
+In modes shift and capture, ``scan_mode`` bypasses the reset synchronizers and
+enables the clock gates' test input. Mode bist is the functional setting with
+the collars selected by the BIST controller.
+
+Test
+----
+
+Every flop on clk and ring_clk is a scan flop (SDFH, which inverts), except the
+reset synchronizers and the TAP. The 40 chains are balanced: chain i passes
+through slice i div 10, as that slice's chain i mod 10, and through a share of
+the top's flops. Chains are stitched after global placement in placement
+order, with a lockup latch where a chain enters or leaves a slice and where it
+changes clock.
+
+The BIST controller broadcasts March C- operations to all 36 collars with a
+fixed pipeline delay. Each collar compares its own read data and keeps a
+sticky fail bit. The TAP starts the test and reads the failure map, which
+names the failing instance.
+
+Floorplan
+---------
+
+The slice holds about 6,000 flops (running sums, drain register, row bus and
+read registers, pipeline), which take about 2,200 um² as scan flops. With the
+rest of its 27,000 cells and 10% for repair we expect about 4,600 um² of cells
+beside eight macros of 16.72 by 84 um (11,236 um²). At 52% utilization that is
+about 30,500 um², so a 1:2 outline of about 123 by 247 um. The macros stand
+upright in two rows of four in the northern part, mirrored in pairs so that two
+pin columns share one channel, and the logic fills the southern part next to
+the slice's pins. The first synthesis sets the real size; the run records give
+the numbers that were used.
+
+Four portrait slices side by side already make a 2:1 rectangle, so the top
+needs both a south strip of height h and an east column of width w. With
+slices of width a and height b and channels of width c, the engine is
+4a + 4c + w wide and b + c + h high, and 2:1 gives w = 2h − 2c. With a = 123.4,
+b = 246.8, c = 10 and h = 46 um, w = 72 um and the engine is about 606 by
+303 um.
+
+The south strip's height is set by its wiring. It carries the 512-bit row bus
+and the eastward buses (four partial buses of 36 bits, four score-gradient
+buses of 17, the BIST bus and reset), about 800 east-west wires. 46 um of M4
+(48 nm pitch) and M6 (64 nm) give about 1,680 tracks, or about 1,400 after the
+power straps, so the strip is less than 60% used. The east column holds the Q
+and dO macros in two upright columns, the reduction and the link, and at its
+north end the ring node, the TAP and the BIST controller. Its density is low,
+which the two fixed aspect ratios force.
+
+Slices route on M1 to M6 and bring their supply pins out on M6. The top routes
+signals up to M7 and builds its grid on M7 to M9, with bumps 50 um apart for
+each rail on M9.
+
+Power and clock budgets
+-----------------------
+
+Static IR drop must stay under 3% of the supply from the bump array, at 1.25
+times the worse of the full-rate forward workload and BIST running every macro
+at once (3 mW for each active macro). The drops of the two levels add, so the
+budget is shared: 2.4% for the top and 0.6% for a slice. Sign-off takes the
+workload at 1.0 times, which scales the limits to 1.92% and 0.48%.
+
+Clock skew must stay within 80 ps inside a slice and 100 ps across the engine.
+The slice's own skew adds to the engine's, so we plan 60 ps inside the slice
+and 40 ps for the top's tree to the four slice clock pins and its own
+registers. Hold buffers must stay under 10% of cell area, and SLVT cells under
+35% of the cells at each level.
