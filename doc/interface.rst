@@ -64,7 +64,8 @@ ld_kind Beat      ld_index     Effect
 5 to 7  reserved  ignored      accepted and dropped
 ======= ========= ============ ==================================================
 
-A K or V beat is written in one cycle, so ``ld_ready`` can stay high for a
+For Q and dO beats only ``ld_index[6:0]`` is used, so rows 128 and above
+alias rows 0 to 127. A K or V beat is written in one cycle, so ``ld_ready`` can stay high for a
 stream of them. A Q or dO row fills four 128-bit words, two in each of its
 store's macros, and takes two cycles: ``ld_ready`` is low in the cycle after a
 Q or dO beat is accepted.
@@ -173,7 +174,10 @@ Instruction Register       Length Contents
 1111, other BYPASS         1      captures 0
 =========== ============== ====== =================================================
 
-IDCODE is selected after reset. BIST_STATUS holds [0] busy, [1] done, [2]
+IDCODE is selected after reset. Test-Logic-Reset, whether reached through
+``tap_trst_n`` or through five TCK cycles with TMS high, clears the BIST
+request. The instruction and the request change on the falling edge of TCK in
+Update-IR and Update-DR, as the standard specifies. BIST_STATUS holds [0] busy, [1] done, [2]
 pass and [38:3] the failure map. The map, pass and done read as zero until the
 TAP has seen done synchronized.
 
@@ -226,7 +230,9 @@ ring_rst_n      SCALE and BIAS return to zero, packets in  a pass waiting to sta
 tap_trst_n      TAP state, instruction and request clear   a running BIST is aborted (falling edge)
 =============== ========================================== =========================================
 
-The memories keep their contents through every reset. No port accepts a
+After a core reset the first pass waits 32 cycles before it fetches SCALE and
+BIAS, so that an acknowledge still in flight from before the reset cannot be
+taken for a new one. The memories keep their contents through every reset. No port accepts a
 transfer while the logic behind it is in reset: ``ld_ready`` is low in core
 reset, credits are ignored while ``me_open`` is low, and the ring passes nothing
 in ring reset.

@@ -1,0 +1,41 @@
+# Sign-off of the engine top
+include = "signoff/attn_engine.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/attn_engine/synth.v"
+def = "build/attn_engine/final.def"
+gds = "build/attn_engine/final.gds"
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/fakeram_256x128.sv"]
+
+[[macro]]
+name = "attn_slice"
+lef = "build/attn_slice/attn_slice.lef"
+gds = "build/attn_slice/final.gds"
+lib = { slow = "build/attn_slice/attn_slice_SS.lib", typical = "build/attn_slice/attn_slice_TT.lib", fast = "build/attn_slice/attn_slice_FF.lib" }
+
+# modes, one constraint file chosen by SIGNOFF_MODE
+[[mode]]
+name = "func"
+sdc = ["constraints/attn_engine.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/attn_engine.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/attn_engine.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/attn_engine.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains stitched after placement"

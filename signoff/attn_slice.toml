@@ -1,0 +1,44 @@
+# Sign-off of the slice partition
+include = "signoff/attn_slice.limits.toml"
+design = "designs/attn_slice.json"
+
+[files]
+synth = "build/attn_slice/synth.v"
+def = "build/attn_slice/final.def"
+gds = "build/attn_slice/final.gds"
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/fakeram_256x128.sv"]
+
+# modes, one constraint file chosen by SIGNOFF_MODE
+[[mode]]
+name = "func"
+sdc = ["constraints/attn_slice.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/attn_slice.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/attn_slice.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/attn_slice.sdc"]
+
+# Every slice pin is registered on both sides and the top's wires to it are short, so the
+# slice keeps 40% of the period and gives 60% to the top.
+[[timing.port]]
+name = "*"
+input_pct = [0, 60]
+output_pct = [0, 60]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains stitched after placement"
