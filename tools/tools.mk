@@ -18,9 +18,15 @@ PNR_QUIET = grep -v "^read \|^generated-by\|ODB-0227\|ODB-0394"
 # pictures: the open tool, which reads the layout as DEF
 VIEWER = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(THREADS) -exit
 
+# GDS merge: KLayout's Python module, with the kit's layer map
+GDS_MERGE = $(PYTHON_EXE) flow/gds_merge.py --tech $(PLATFORM_DIR)/KLayout/asap7.lyt
+
 # every installed tool that a build or CI run calls; a missing one stops the run
 TOOL_COMMANDS := signoff $(SYNTH_TOOL) $(PNR_TOOL) poppy eqcheck verilator yosys openroad python3
 
 .PHONY: tools-present
 tools-present:
 	@for tool in $(TOOL_COMMANDS); do command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; done
+
+# four-state simulation of the testbench: file list, top, seed, cache folder
+FOUR_STATE_SIM = poppy sim -f $(1) --top $(2) --seed $(3) --cache $(4)
