@@ -1,6 +1,8 @@
 # Craiova-ATTN implementation: synthesis, floorplan and placement of both levels
 
 include tools/tools.mk
+include model/model.mk
+include tb/bench.mk
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
@@ -11,20 +13,24 @@ SLICE := $(BUILD)/attn_slice
 ENGINE := $(BUILD)/attn_engine
 $(shell test -L $(BUILD) && mkdir -p "$$(readlink $(BUILD))")
 
-# kit: the slow corner of every Vt, the memory and the layout views
+# kit: every Vt at each corner, the memory and the layout views
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 VTS := LVT RVT SLVT
-SLOW_LIBS := $(foreach vt,$(VTS),\
-  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
-  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
-  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
-  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
-  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+corner_libs = $(foreach vt,$(VTS),\
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+SLOW_LIBS := $(call corner_libs,SS)
+TYPICAL_LIBS := $(call corner_libs,TT)
+FAST_LIBS := $(call corner_libs,FF)
 RAM_LIB := $(LIB_DIR)/fakeram_256x128.lib
 RAM_LEF := $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 CELL_LEFS := $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+CELL_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 # DFFHQx4 has no scan twin, and scan flops come only from the swap of DFFHQN after the
 # floorplan. The weakest drives are the kit's usual exclusions.
@@ -37,14 +43,15 @@ RTL := $(wildcard $(RTL_DIR)/attn_pkg.sv) $(sort $(filter-out %/attn_pkg.sv,$(wi
 MODES := func shift capture bist
 BLOCK_LEFS :=
 BLOCK_LIBS :=
-export PLATFORM_DIR SLOW_LIBS RAM_LIB RAM_LEF TECH_LEF CELL_LEFS DONT_USE BLOCK_LEFS BLOCK_LIBS
+export PLATFORM_DIR SLOW_LIBS TYPICAL_LIBS FAST_LIBS RAM_LIB RAM_LEF TECH_LEF CELL_LEFS DONT_USE BLOCK_LEFS BLOCK_LIBS
 
-.PHONY: all ci-flow synth-slice floorplan-slice place-slice place-slice-db abstract-slice \
-        synth-engine floorplan-engine place-engine picture check-floorplan check-floorplan-slice \
-        check-floorplan-bad clean-slice clean-engine FORCE
+.PHONY: all ci-flow synth-slice floorplan-slice place-slice place-slice-db cts-slice route-slice final-slice \
+        synth-engine floorplan-engine place-engine cts-engine route-engine final-engine picture check-floorplan check-floorplan-slice \
+        check-floorplan-bad check-scan check-scan-slice check-scan-bad check-cells check-cells-bad flat-timing flat-timing-bad \
+        clean-slice clean-engine FORCE
 FORCE:
 
-all: place-slice place-engine
+all: final-slice final-engine
 
 # A stamp holds a hash of its stage's inputs and changes only with their content, so a stage
 # is redone for a new netlist or script but not for a file that was merely touched.
@@ -73,7 +80,7 @@ define layout_step
 endef
 
 # slice
-SLICE_FLOW := flow/common.tcl flow/scan_swap.tcl flow/attn_slice/setup.tcl
+SLICE_FLOW := flow/common.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/attn_slice/setup.tcl
 
 $(SLICE)/synth.stamp: $(RTL) constraints/attn_slice.sdc $(SYNTH_SCRIPT) tools/tools.mk FORCE
 	$(call stamp,$(SLOW_LIBS) $(SYNTH_DONT_USE))
@@ -86,31 +93,52 @@ $(SLICE)/floorplan.stamp: $(SLICE)/synth.v $(SLICE_FLOW) flow/attn_slice/floorpl
 $(SLICE)/floorplan.odb: $(SLICE)/floorplan.stamp
 	$(call layout_step,attn_slice,floorplan)
 
-$(SLICE)/place.stamp: $(SLICE)/floorplan.odb $(SLICE_FLOW) flow/attn_slice/place.tcl FORCE
+$(SLICE)/place.stamp: $(SLICE)/floorplan.odb $(SLICE_FLOW) flow/attn_slice/place.tcl flow/attn_slice/scan.tcl FORCE
 	$(call stamp,$(DONT_USE))
 $(SLICE)/place.odb: $(SLICE)/place.stamp
 	$(call layout_step,attn_slice,place)
 
-# early views of the placed slice for the engine
-$(SLICE)/attn_slice.lib: $(SLICE)/timing.stamp flow/attn_slice/abstract.tcl
-	$(call layout_step,attn_slice,abstract)
-$(SLICE)/attn_slice.lef: $(SLICE)/attn_slice.lib
+# clock tree, global and detailed routing: each stage restarts from the database before it
+$(SLICE)/cts.stamp: $(SLICE)/place.odb $(SLICE_FLOW) flow/attn_slice/cts.tcl constraints/attn_slice.sdc FORCE
+	$(call stamp,$(FAST_LIBS))
+$(SLICE)/cts.odb: $(SLICE)/cts.stamp
+	$(call layout_step,attn_slice,cts)
+
+$(SLICE)/groute.stamp: $(SLICE)/cts.odb $(SLICE_FLOW) flow/attn_slice/groute.tcl FORCE
+	$(call stamp,$(FAST_LIBS))
+$(SLICE)/groute.odb: $(SLICE)/groute.stamp
+	$(call layout_step,attn_slice,groute)
+
+$(SLICE)/route.stamp: $(SLICE)/groute.odb $(SLICE_FLOW) flow/attn_slice/route.tcl FORCE
+	$(call stamp,$(FAST_LIBS))
+$(SLICE)/route.odb: $(SLICE)/route.stamp
+	$(call layout_step,attn_slice,route)
+
+# views of the routed slice for the engine: the abstract and one timing model a corner, each
+# corner in a session of its own
+SLICE_VIEWS := $(SLICE)/attn_slice.lef $(foreach corner,ss tt ff,$(SLICE)/attn_slice_$(corner).lib)
+$(SLICE)/attn_slice_%.lib: $(SLICE)/final.odb flow/attn_slice/abstract.tcl constraints/attn_slice.sdc
+	@echo "$* view of attn_slice"
+	@LEVEL_DIR=$(SLICE) CORNER=$* $(PNR) -log $(SLICE)/abstract_$*.log flow/attn_slice/abstract.tcl > /dev/null 2>&1 \
+	  || { tail -20 $(SLICE)/abstract_$*.log; exit 1; }
+$(SLICE)/attn_slice.lef: $(SLICE)/attn_slice_ss.lib
 
 synth-slice: $(SLICE)/synth.v
 floorplan-slice: $(SLICE)/floorplan.odb
 place-slice-db: $(SLICE)/place.odb
-abstract-slice: $(SLICE)/attn_slice.lib
-place-slice: $(SLICE)/place.odb $(SLICE)/reports/place_timing.txt $(SLICE)/attn_slice.lib
+place-slice: $(SLICE)/place.odb $(SLICE)/reports/place_timing.txt
 	@cat $(SLICE)/reports/place_cells.txt
+cts-slice: $(SLICE)/cts.odb
+route-slice: $(SLICE)/route.odb
+final-slice: $(SLICE)/final.gds $(SLICE)/reports/final_timing.txt $(SLICE_VIEWS)
 
-# engine, with the slice as a hardened block
-SLICE_VIEWS := $(SLICE)/attn_slice.lef $(SLICE)/attn_slice.lib
-ENGINE_FLOW := flow/common.tcl flow/scan_swap.tcl flow/attn_engine/setup.tcl
+# engine, with the routed slice as a hardened block
+ENGINE_FLOW := flow/common.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/attn_engine/setup.tcl
 
 $(ENGINE)/synth.stamp: $(RTL) $(SLICE_VIEWS) constraints/attn_engine.sdc $(SYNTH_SCRIPT) tools/tools.mk FORCE
 	$(call stamp,$(SLOW_LIBS) $(SYNTH_DONT_USE))
 $(ENGINE)/synth.v: $(ENGINE)/synth.stamp
-	$(call synthesize,attn_engine,$(SLICE)/attn_slice.lib,$(SLICE)/attn_slice.lef,attn_slice)
+	$(call synthesize,attn_engine,$(SLICE)/attn_slice_ss.lib,$(SLICE)/attn_slice.lef,attn_slice)
 
 $(ENGINE)/floorplan.stamp: $(ENGINE)/synth.v $(SLICE_VIEWS) $(ENGINE_FLOW) flow/attn_engine/floorplan.tcl \
                            flow/attn_engine/pdn.tcl constraints/attn_engine.sdc FORCE
@@ -118,19 +146,76 @@ $(ENGINE)/floorplan.stamp: $(ENGINE)/synth.v $(SLICE_VIEWS) $(ENGINE_FLOW) flow/
 $(ENGINE)/floorplan.odb: $(ENGINE)/floorplan.stamp
 	$(call layout_step,attn_engine,floorplan)
 
-$(ENGINE)/place.stamp: $(ENGINE)/floorplan.odb $(ENGINE_FLOW) flow/attn_engine/place.tcl FORCE
+$(SLICE)/chains.txt: $(SLICE)/place.odb
+	@test -s $@
+
+$(ENGINE)/place.stamp: $(ENGINE)/floorplan.odb $(SLICE)/chains.txt $(ENGINE_FLOW) flow/attn_engine/place.tcl \
+                       flow/attn_engine/scan.tcl FORCE
 	$(call stamp,$(DONT_USE))
 $(ENGINE)/place.odb: $(ENGINE)/place.stamp
 	$(call layout_step,attn_engine,place)
 
+$(ENGINE)/cts.stamp: $(ENGINE)/place.odb $(ENGINE_FLOW) flow/attn_engine/cts.tcl constraints/attn_engine.sdc FORCE
+	$(call stamp,$(FAST_LIBS))
+$(ENGINE)/cts.odb: $(ENGINE)/cts.stamp
+	$(call layout_step,attn_engine,cts)
+
+$(ENGINE)/groute.stamp: $(ENGINE)/cts.odb $(ENGINE_FLOW) flow/attn_engine/groute.tcl FORCE
+	$(call stamp,$(FAST_LIBS))
+$(ENGINE)/groute.odb: $(ENGINE)/groute.stamp
+	$(call layout_step,attn_engine,groute)
+
+$(ENGINE)/route.stamp: $(ENGINE)/groute.odb $(ENGINE_FLOW) flow/attn_engine/route.tcl FORCE
+	$(call stamp,$(FAST_LIBS))
+$(ENGINE)/route.odb: $(ENGINE)/route.stamp
+	$(call layout_step,attn_engine,route)
+
+# The engine's views of the slice: every stage after synthesis reads the routed abstract and
+# the model of each corner.
 $(ENGINE)/timing.stamp: $(SLICE_VIEWS)
-$(ENGINE)/reports/place_timing.txt: BLOCK_LEFS = $(SLICE)/attn_slice.lef
-$(ENGINE)/reports/place_timing.txt: BLOCK_LIBS = $(SLICE)/attn_slice.lib
+$(ENGINE)/final.odb: $(SLICE_VIEWS)
+$(ENGINE)/reports/place_timing.txt $(ENGINE)/reports/final_timing.txt $(ENGINE)/final.odb: \
+  BLOCK_LEFS = $(SLICE)/attn_slice.lef
+$(ENGINE)/reports/place_timing.txt $(ENGINE)/reports/final_timing.txt $(ENGINE)/final.odb: \
+  BLOCK_LIBS = $(SLICE)/attn_slice_%s.lib
 
 synth-engine: $(ENGINE)/synth.v
 floorplan-engine: $(ENGINE)/floorplan.odb
 place-engine: $(ENGINE)/place.odb $(ENGINE)/reports/place_timing.txt
 	@cat $(ENGINE)/reports/place_cells.txt
+cts-engine: $(ENGINE)/cts.odb
+route-engine: $(ENGINE)/route.odb
+final-engine: $(ENGINE)/final.gds $(ENGINE)/reports/final_timing.txt
+
+# final database, netlist, parasitics and GDS of a level
+$(BUILD)/%/final.odb: $(BUILD)/%/route.odb flow/final.tcl flow/common.tcl flow/%/setup.tcl constraints/%.sdc
+	@echo "final database of $*"
+	@LEVEL=$* LEVEL_DIR=$(@D) BLOCK_DIR=$(SLICE) $(PNR) -log $(@D)/final.log flow/final.tcl > /dev/null 2>&1 \
+	  || { tail -20 $(@D)/final.log; exit 1; }
+$(BUILD)/%/final.def $(BUILD)/%/final.v $(BUILD)/%/final.spef: $(BUILD)/%/final.odb
+	@test -s $@
+
+$(SLICE)/final.gds: $(SLICE)/final.def flow/gds_merge.py
+	$(GDS_MERGE) --def $< --out $@ --lefs $(TECH_LEF) $(CELL_LEFS) $(RAM_LEF) --gds $(CELL_GDS) \
+	  --abstracts $(RAM_LEF)
+$(ENGINE)/final.gds: $(ENGINE)/final.def $(SLICE)/final.gds $(SLICE)/attn_slice.lef flow/gds_merge.py
+	$(GDS_MERGE) --def $< --out $@ --lefs $(TECH_LEF) $(CELL_LEFS) $(RAM_LEF) $(SLICE)/attn_slice.lef \
+	  --gds $(CELL_GDS) --blocks $(SLICE)/final.gds --abstracts $(RAM_LEF)
+
+# routed timing in every mode at the slow and fast corners, from the extracted parasitics
+FINAL_CORNERS := ss ff
+$(BUILD)/%/reports/final_timing.txt: $(BUILD)/%/final.spef flow/timing.tcl constraints/%.sdc
+	@mkdir -p $(@D)
+	@for mode in $(MODES); do for corner in $(FINAL_CORNERS); do \
+	  LEVEL=$* LEVEL_DIR=$(BUILD)/$* BLOCK_DIR=$(SLICE) MODE=$$mode CORNER=$$corner STAGE=final \
+	  SDC=constraints/$*.sdc $(PNR_NARROW) -log $(@D)/final_$${mode}_$$corner.log flow/timing.tcl > /dev/null 2>&1 & \
+	done; done; wait
+	@for mode in $(MODES); do for corner in $(FINAL_CORNERS); do \
+	  test -s $(@D)/final_$${mode}_$$corner.wns || { echo "timing of $* in $$mode at $$corner failed:"; \
+	    tail -5 $(@D)/final_$${mode}_$$corner.log; exit 1; }; done; done
+	@{ printf "%-8s %-6s %9s %11s %9s\n" mode corner "WNS (ps)" "TNS (ps)" "hold (ps)"; \
+	   for mode in $(MODES); do for corner in $(FINAL_CORNERS); do cat $(@D)/final_$${mode}_$$corner.wns; done; done; } > $@
+	@cat $@
 
 # placed timing in every mode, with parasitics estimated from the placement
 $(BUILD)/%/timing.stamp: $(BUILD)/%/place.odb constraints/%.sdc flow/timing.tcl flow/common.tcl \
@@ -176,8 +261,76 @@ check-floorplan-bad: $(SLICE)/place.odb
 	  grep -q "$$fault" $(SLICE)/check_bad.log || { echo "the check missed: $$fault"; exit 1; }; done
 	@echo "the bad floorplan was refused"
 
+# scan chains of a placed or final level: make check-scan LEVEL=attn_slice STAGE=final
+STAGE ?= place
+check-scan: $(BUILD)/$(LEVEL)/$(STAGE).odb
+	LEVEL=$(LEVEL) LEVEL_DIR=$(BUILD)/$(LEVEL) BLOCK_DIR=$(SLICE) DB=$< \
+	  $(PNR) scripts/check_scan.tcl 2>&1 | $(PNR_QUIET)
+
+check-scan-slice: $(SLICE)/place.odb
+	@$(MAKE) --no-print-directory check-scan LEVEL=attn_slice STAGE=place
+
+# The check must refuse a slice whose chain 0 skips 500 flops and whose chain 3 has a far hop.
+check-scan-bad: $(SLICE)/place.odb
+	@if LEVEL=attn_slice LEVEL_DIR=$(SLICE) DB=$< CASE=tests/cases/slice_scan_faults.tcl \
+	    $(PNR) scripts/check_scan.tcl > $(SLICE)/check_scan_bad.log 2>&1; then \
+	  echo "the scan check passed bad chains"; exit 1; fi
+	@grep -A6 "scan check failed" $(SLICE)/check_scan_bad.log
+	@for fault in "over the mean" "um from"; do \
+	  grep -q "$$fault" $(SLICE)/check_scan_bad.log || { echo "the check missed: $$fault"; exit 1; }; done
+	@echo "the bad chains were refused"
+
+# cell checks of a level's final database: hold buffers under 10% of cell area, SLVT at most 35%
+check-cells: $(BUILD)/$(LEVEL)/final.odb
+	@for check in hold_buffers vt; do \
+	  LEVEL=$(LEVEL) LEVEL_DIR=$(BUILD)/$(LEVEL) BLOCK_DIR=$(SLICE) DB=$< \
+	  $(PNR) scripts/check_$$check.tcl 2>&1 | $(PNR_QUIET) || exit 1; done
+
+# Each must refuse a slice padded with hold buffers, or swapped wholesale to SLVT.
+check-cells-bad: $(SLICE)/final.odb
+	@for check in hold_buffers:hold_buffer_excess vt:slvt_excess; do \
+	  if LEVEL=attn_slice LEVEL_DIR=$(SLICE) DB=$< CASE=tests/cases/$${check#*:}.tcl \
+	      $(PNR) scripts/check_$${check%%:*}.tcl > $(SLICE)/check_$${check%%:*}_bad.log 2>&1; then \
+	    echo "check_$${check%%:*} passed a bad slice"; exit 1; fi; \
+	  grep "check failed" $(SLICE)/check_$${check%%:*}_bad.log; done
+	@echo "the bad slices were refused"
+
+# flat timing of the engine with both levels' netlists and parasitics, every mode, SS and FF
+FLAT_RUN = ENGINE_DIR=$(ENGINE) SLICE_DIR=$(SLICE) $(PNR_NARROW)
+FLAT_INPUTS := $(ENGINE)/final.spef $(ENGINE)/final.v $(SLICE)/final.spef $(SLICE)/final.v \
+               constraints/attn_engine.sdc flow/common.tcl scripts/flat_design.tcl
+$(ENGINE)/reports/flat_timing.txt: $(FLAT_INPUTS) scripts/flat_timing.tcl
+	@mkdir -p $(@D)
+	@failed=0; for mode in $(MODES); do for corner in $(FINAL_CORNERS); do \
+	  MODE=$$mode CORNER=$$corner $(FLAT_RUN) -log $(@D)/flat_$${mode}_$$corner.log scripts/flat_timing.tcl \
+	    > /dev/null 2>&1 & done; done; wait
+	@{ printf "%-8s %-6s %9s %11s %9s\n" mode corner "WNS (ps)" "TNS (ps)" "hold (ps)"; \
+	   for mode in $(MODES); do for corner in $(FINAL_CORNERS); do \
+	     cat $(@D)/flat_$${mode}_$$corner.wns 2>/dev/null || echo "$$mode $$corner did not run"; done; done; } > $@.new
+	@cat $@.new
+	@! grep -q "did not run\| -[0-9]" $@.new || { rm $@.new; echo "flat timing failed"; exit 1; }
+	@mv $@.new $@
+
+$(ENGINE)/reports/flat_skew.txt: $(FLAT_INPUTS) scripts/check_skew.tcl
+	@for corner in $(FINAL_CORNERS); do \
+	  CORNER=$$corner $(FLAT_RUN) scripts/check_skew.tcl 2>&1 | $(PNR_QUIET) || exit 1; done > $@.new
+	@mv $@.new $@
+	@cat $@
+
+flat-timing: $(ENGINE)/reports/flat_timing.txt $(ENGINE)/reports/flat_skew.txt
+
+# Each must refuse the engine with a 700 ps core clock, or with one slice register clocked late.
+flat-timing-bad: $(FLAT_INPUTS)
+	@if MODE=func CORNER=ss CASE=tests/cases/flat_timing_fast_clock.tcl $(FLAT_RUN) scripts/flat_timing.tcl \
+	    > $(ENGINE)/flat_bad.log 2>&1; then echo "flat timing passed a 700 ps clock"; exit 1; fi
+	@grep "flat timing failed" $(ENGINE)/flat_bad.log
+	@if CORNER=ss CASE=tests/cases/skew_late_register.tcl $(FLAT_RUN) scripts/check_skew.tcl \
+	    > $(ENGINE)/skew_bad.log 2>&1; then echo "the skew check passed a late register"; exit 1; fi
+	@grep "u_slice3\|skew check failed" $(ENGINE)/skew_bad.log
+	@echo "the bad cases were refused"
+
 # continuous integration: the slice through global placement, every mode constrained
-ci-flow: $(SLICE)/place.odb $(SLICE)/reports/place_timing.txt check-floorplan-slice
+ci-flow: $(SLICE)/place.odb $(SLICE)/reports/place_timing.txt check-floorplan-slice check-scan-slice
 
 clean-slice:
 	rm -rf $(SLICE)

@@ -136,41 +136,141 @@ module kv_store
   logic [WORD_BITS-1:0] key_words [STORE_MACROS];
   logic [WORD_BITS-1:0] value_words [STORE_MACROS];
 
-  for (genvar macro = 0; macro < STORE_MACROS; macro++) begin : g_macro
-    bist_collar u_key (
-      .clk             (clk),
-      .rst             (rst),
-      .func_enable     (key_enable[macro]),
-      .func_write      (key_write),
-      .func_address    (key_macro_address),
-      .func_write_data (write_data[WORD_BITS*macro +: WORD_BITS]),
-      .func_read_data  (key_words[macro]),
-      .bist_mode       (bist_mode),
-      .bist_valid      (bist_valid),
-      .bist_write      (bist_write),
-      .bist_address    (bist_addr),
-      .bist_background (bist_background),
-      .bist_clear      (bist_clear),
-      .fail            (bist_fail[macro])
-    );
+  bist_collar u_key0 (
+    .clk             (clk),
+    .rst             (rst),
+    .func_enable     (key_enable[0]),
+    .func_write      (key_write),
+    .func_address    (key_macro_address),
+    .func_write_data (write_data[WORD_BITS*0 +: WORD_BITS]),
+    .func_read_data  (key_words[0]),
+    .bist_mode       (bist_mode),
+    .bist_valid      (bist_valid),
+    .bist_write      (bist_write),
+    .bist_address    (bist_addr),
+    .bist_background (bist_background),
+    .bist_clear      (bist_clear),
+    .fail            (bist_fail[0])
+  );
 
-    bist_collar u_value (
-      .clk             (clk),
-      .rst             (rst),
-      .func_enable     (value_enable[macro]),
-      .func_write      (value_write),
-      .func_address    (value_macro_address),
-      .func_write_data (write_data[WORD_BITS*macro +: WORD_BITS]),
-      .func_read_data  (value_words[macro]),
-      .bist_mode       (bist_mode),
-      .bist_valid      (bist_valid),
-      .bist_write      (bist_write),
-      .bist_address    (bist_addr),
-      .bist_background (bist_background),
-      .bist_clear      (bist_clear),
-      .fail            (bist_fail[STORE_MACROS+macro])
-    );
-  end
+  bist_collar u_key1 (
+    .clk             (clk),
+    .rst             (rst),
+    .func_enable     (key_enable[1]),
+    .func_write      (key_write),
+    .func_address    (key_macro_address),
+    .func_write_data (write_data[WORD_BITS*1 +: WORD_BITS]),
+    .func_read_data  (key_words[1]),
+    .bist_mode       (bist_mode),
+    .bist_valid      (bist_valid),
+    .bist_write      (bist_write),
+    .bist_address    (bist_addr),
+    .bist_background (bist_background),
+    .bist_clear      (bist_clear),
+    .fail            (bist_fail[1])
+  );
+
+  bist_collar u_key2 (
+    .clk             (clk),
+    .rst             (rst),
+    .func_enable     (key_enable[2]),
+    .func_write      (key_write),
+    .func_address    (key_macro_address),
+    .func_write_data (write_data[WORD_BITS*2 +: WORD_BITS]),
+    .func_read_data  (key_words[2]),
+    .bist_mode       (bist_mode),
+    .bist_valid      (bist_valid),
+    .bist_write      (bist_write),
+    .bist_address    (bist_addr),
+    .bist_background (bist_background),
+    .bist_clear      (bist_clear),
+    .fail            (bist_fail[2])
+  );
+
+  bist_collar u_key3 (
+    .clk             (clk),
+    .rst             (rst),
+    .func_enable     (key_enable[3]),
+    .func_write      (key_write),
+    .func_address    (key_macro_address),
+    .func_write_data (write_data[WORD_BITS*3 +: WORD_BITS]),
+    .func_read_data  (key_words[3]),
+    .bist_mode       (bist_mode),
+    .bist_valid      (bist_valid),
+    .bist_write      (bist_write),
+    .bist_address    (bist_addr),
+    .bist_background (bist_background),
+    .bist_clear      (bist_clear),
+    .fail            (bist_fail[3])
+  );
+
+  bist_collar u_value0 (
+    .clk             (clk),
+    .rst             (rst),
+    .func_enable     (value_enable[0]),
+    .func_write      (value_write),
+    .func_address    (value_macro_address),
+    .func_write_data (write_data[WORD_BITS*0 +: WORD_BITS]),
+    .func_read_data  (value_words[0]),
+    .bist_mode       (bist_mode),
+    .bist_valid      (bist_valid),
+    .bist_write      (bist_write),
+    .bist_address    (bist_addr),
+    .bist_background (bist_background),
+    .bist_clear      (bist_clear),
+    .fail            (bist_fail[STORE_MACROS+0])
+  );
+
+  bist_collar u_value1 (
+    .clk             (clk),
+    .rst             (rst),
+    .func_enable     (value_enable[1]),
+    .func_write      (value_write),
+    .func_address    (value_macro_address),
+    .func_write_data (write_data[WORD_BITS*1 +: WORD_BITS]),
+    .func_read_data  (value_words[1]),
+    .bist_mode       (bist_mode),
+    .bist_valid      (bist_valid),
+    .bist_write      (bist_write),
+    .bist_address    (bist_addr),
+    .bist_background (bist_background),
+    .bist_clear      (bist_clear),
+    .fail            (bist_fail[STORE_MACROS+1])
+  );
+
+  bist_collar u_value2 (
+    .clk             (clk),
+    .rst             (rst),
+    .func_enable     (value_enable[2]),
+    .func_write      (value_write),
+    .func_address    (value_macro_address),
+    .func_write_data (write_data[WORD_BITS*2 +: WORD_BITS]),
+    .func_read_data  (value_words[2]),
+    .bist_mode       (bist_mode),
+    .bist_valid      (bist_valid),
+    .bist_write      (bist_write),
+    .bist_address    (bist_addr),
+    .bist_background (bist_background),
+    .bist_clear      (bist_clear),
+    .fail            (bist_fail[STORE_MACROS+2])
+  );
+
+  bist_collar u_value3 (
+    .clk             (clk),
+    .rst             (rst),
+    .func_enable     (value_enable[3]),
+    .func_write      (value_write),
+    .func_address    (value_macro_address),
+    .func_write_data (write_data[WORD_BITS*3 +: WORD_BITS]),
+    .func_read_data  (value_words[3]),
+    .bist_mode       (bist_mode),
+    .bist_valid      (bist_valid),
+    .bist_write      (bist_write),
+    .bist_address    (bist_addr),
+    .bist_background (bist_background),
+    .bist_clear      (bist_clear),
+    .fail            (bist_fail[STORE_MACROS+3])
+  );
 
   // lanes of the arriving group
   for (genvar lane = 0; lane < ARRAY_WIDTH; lane++) begin : g_lane

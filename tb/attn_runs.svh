@@ -1,0 +1,903 @@
+// Runs of the engine testbench, included in the bench class
+
+  // ---------------------------------------------------------------------------
+  // workload: full-size forward and backward passes with prompt credits
+
+  task run_workload();
+    longint first;
+    longint interval;
+    longint slowest;
+
+    ring.write_scale(-1);
+    ring.write_bias(3, 48);
+
+    // K and V stream at one beat a cycle
+    load_keys(0, 1, 2, 8);
+    first = load.last_accept_cycle;
+    load_keys(1, 1023, 2, 8);
+    if (load.last_accept_cycle - first != 2 * 1024 - 2) begin
+      error($sformatf("2,046 K and V beats took %0d cycles, expected one a cycle", load.last_accept_cycle - first));
+    end
+
+    // Q and dO at one beat every other cycle
+    load.send(3'd2, 10'd0, random_row(1'b0, 2, 8));
+    first = load.last_accept_cycle;
+    load.send(3'd3, 10'd0, random_row(1'b1, 8, 22));
+    load_rows(1, 7, 2, 8);
+    if (load.last_accept_cycle - first != 2 * 15) begin
+      error($sformatf("15 Q and dO beats took %0d cycles, expected two each", load.last_accept_cycle - first));
+    end
+
+    // forward
+    row_start_cycles.delete();
+    run_pass(1024, 8, 1'b0, 3);
+    note($sformatf("forward pass: first beat %0d cycles after the command", first_beat_latency));
+    slowest = 0;
+    for (int r = 1; r + 1 < row_start_cycles.size(); r++) begin
+      interval = row_start_cycles[r + 1] - row_start_cycles[r];
+      if (interval > slowest) begin
+        slowest = interval;
+      end
+    end
+    if (row_start_cycles.size() != 8) begin
+      error($sformatf("forward pass gave %0d row starts", row_start_cycles.size()));
+    end
+    $display("FIGURE fwd_row_cycles %0d", slowest);
+
+    // backward
+    row_start_cycles.delete();
+    run_pass(1024, 8, 1'b1, 3);
+    note($sformatf("backward pass: first beat %0d cycles after the command", first_beat_latency));
+    slowest = 0;
+    for (int r = 1; r + 1 < row_start_cycles.size(); r++) begin
+      interval = row_start_cycles[r + 1] - row_start_cycles[r];
+      if (interval > slowest) begin
+        slowest = interval;
+      end
+    end
+    if (row_start_cycles.size() != 8) begin
+      error($sformatf("backward pass gave %0d row starts", row_start_cycles.size()));
+    end
+    $display("FIGURE bwd_row_cycles %0d", slowest);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // key and row counts
+
+  task run_keys();
+    int counts[7] = '{1, 4, 5, 60, 61, 64, 197};
+    int head;
+
+    for (int h = 0; h < 16; h++) begin
+      ring.write_bias(h, int'($urandom_range(1023)) - 512);
+    end
+    ring.write_scale(0);
+    load_keys(0, 1024);
+    load_rows(0, 128);
+
+    // commands out of range and reserved kinds are dropped
+    load.send_pass(0, 4, 1'b0, 0);
+    load.send_pass(1025, 4, 1'b0, 0);
+    load.send_pass(16, 0, 1'b1, 0);
+    load.send_pass(16, 129, 1'b1, 0);
+    load.send(3'd5, 10'd3, random_row(1'b0, 2, 8));
+    load.send(3'd6, 10'd4, random_row(1'b0, 2, 8));
+    load.send(3'd7, 10'd5, random_row(1'b0, 2, 8));
+    wait_cycles(200);
+
+    // short and odd rows
+    foreach (counts[i]) begin
+      int rows;
+      rows = (counts[i] > 100) ? 3 : 4;
+      head = int'($urandom_range(15));
+      run_pass(counts[i], rows, 1'b0, head);
+      run_pass(counts[i], rows, 1'b1, head);
+    end
+
+    // large counts with few rows
+    ring.write_scale(-2);
+    run_pass(1023, 2, 1'b0, 5);
+    run_pass(1023, 2, 1'b1, 6);
+    run_pass(1024, 2, 1'b0, 7);
+    run_pass(1024, 1, 1'b1, 8);
+
+    // one row and every row
+    ring.write_scale(1);
+    run_pass(64, 1, 1'b0, 9);
+    run_pass(64, 1, 1'b1, 9);
+    run_pass(5, 128, 1'b0, 10);
+    run_pass(5, 128, 1'b1, 11);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // credits withheld mid-row
+
+  task stall_credits();
+    while (stalling) begin
+      wait_cycles(int'($urandom_range(150, 10)));
+      partner.withhold = 1'b1;
+      wait_cycles(int'($urandom_range(400, 20)));
+      partner.withhold = 1'b0;
+    end
+    partner.withhold = 1'b0;
+  endtask
+
+  task run_credits();
+    load_keys(0, 1024);
+    load_rows(0, 16);
+    ring.write_scale(-1);
+
+    // engine stops at exactly the credits it holds
+    partner.drain_percent = 0;
+    load.send_pass(4, 8, 1'b0, 0);
+    wait_cycles(600);
+    if (partner.fifo_count != 16) begin
+      error($sformatf("engine sent %0d beats against 16 credits", partner.fifo_count));
+    end
+    partner.drain_percent = 100;
+    load.wait_idle();
+
+    // random withholding and slow return
+    partner.return_percent = 30;
+    partner.drain_percent = 40;
+    stalling = 1'b1;
+    fork
+      stall_credits();
+    join_none
+    run_pass(64, 8, 1'b0, 1);
+    run_pass(200, 6, 1'b0, 2);
+    run_pass(256, 4, 1'b1, 3);
+    run_pass(1024, 1, 1'b1, 4);
+    run_pass(5, 16, 1'b1, 5);
+    stalling = 1'b0;
+    wait_cycles(500);
+
+    // a long hold mid-row, then credits trickle back
+    load.send_pass(512, 2, 1'b1, 6);
+    wait_cycles(700);
+    partner.withhold = 1'b1;
+    wait_cycles(3000);
+    partner.return_percent = 10;
+    partner.withhold = 1'b0;
+    load.wait_idle();
+    partner.return_percent = 100;
+    partner.drain_percent = 100;
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // resets of one domain alone
+
+  task full_credit_check();
+    partner.drain_percent = 0;
+    load.send_pass(4, 8, 1'b0, 0);
+    wait_cycles(600);
+    if (partner.fifo_count != 16) begin
+      error($sformatf("after reset the engine sent %0d beats against 16 credits", partner.fifo_count));
+    end
+    partner.drain_percent = 100;
+    load.wait_idle();
+  endtask
+
+  task run_resets();
+    logic [31:0] value;
+    logic [63:0] data;
+    longint seen;
+    int id;
+
+    ring.write_scale(-1);
+    ring.write_bias(0, 20);
+    ring.write_bias(1, -70);
+    load_keys(0, 256);
+    load_rows(0, 8);
+
+    // core reset in the middle of a pass, loads offered through it
+    load.send_pass(256, 8, 1'b0, 0);
+    wait_cycles(700);
+    core_reset_with_access(0, 40, 41);
+    run_pass(256, 4, 1'b0, 1);
+    run_pass(64, 2, 1'b1, 0);
+
+    // core reset in the middle of a load stream
+    fork
+      load_keys(0, 128);
+      begin
+        wait_cycles(90);
+        core_reset();
+      end
+    join
+    load_keys(0, 128);
+    run_pass(128, 2, 1'b0, 1);
+
+    // partner leaves reset before and after the core
+    core_reset_with_access(-5, 50, 51);
+    full_credit_check();
+    run_pass(256, 2, 1'b1, 1);
+    core_reset_with_access(7, 52, 53);
+    full_credit_check();
+    run_pass(256, 2, 1'b0, 0);
+    core_reset_with_access(1, 54, 55);
+    run_pass(64, 2, 1'b0, 0);
+
+    // ring reset under traffic and a running pass
+    load.send_pass(256, 6, 1'b0, 1);
+    wait_cycles(300);
+    for (int i = 0; i < 40; i++) begin
+      id = ring.post(ring.packet(2'd2, 0, 8'h00, 32'd0));
+    end
+    wait_cycles(60);
+    ring_reset(6);
+    for (int i = 0; i < 12; i++) begin
+      id = ring.post(ring.packet(2'd2, 0, 8'h00, 32'd0));
+    end
+    load.wait_idle();
+    ring.drain();
+    ring.read(8'h01, value);
+    ring.read(8'h11, value);
+
+    // a pass waits for the ring to leave reset
+    ring.write_scale(2);
+    ring.write_bias(4, 33);
+    fork
+      ring_reset(600);
+      begin
+        wait_cycles(200);
+        seen = partner.beats_seen;
+        load.send_pass(64, 2, 1'b0, 4);
+        while (port.ring_rst_n !== 1'b1) begin
+          tick();
+          if (partner.beats_seen != seen) begin
+            error("pass sent beats while the ring was in reset");
+            break;
+          end
+        end
+      end
+    join
+    load.wait_idle();
+
+    // TAP reset in the middle of a shift and of a pass
+    load.send_pass(256, 2, 1'b0, 4);
+    tap.load_instruction(4'b1111);
+    fork
+      tap.shift(1'b0, 32, 64'hFFFF_FFFF, data);
+      begin
+        #(TCK_PERIOD * 12.0);
+        @(posedge port.tck);
+        #(TCK_PERIOD / 8.0);
+        port.tap_trst_n = 1'b0;
+        #(TCK_PERIOD * 0.6);
+        @(posedge port.tck);
+        #(TCK_PERIOD / 8.0);
+        port.tap_trst_n = 1'b1;
+      end
+    join
+    // the remaining steps of the cut shift move the TAP out of reset, so start over
+    tap_reset_at_edge();
+    tap.idle(1);
+    tap.shift(1'b0, 32, 64'd0, data);
+    if (data[31:0] !== 32'h1A77_E001) begin
+      error($sformatf("IDCODE after TAP reset: expected 1a77e001, seen %h", data[31:0]));
+    end
+    load.wait_idle();
+    run_pass(256, 1, 1'b1, 4);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // BIST through the TAP
+
+  localparam logic [35:0] SLICE1_V1 = 36'd1 << 13;
+
+  task expect_status(input string when, input bit busy, input bit done, input bit passed, input logic [35:0] map);
+    logic [38:0] status;
+    tap.read_status(status);
+    if (status !== {map, passed, done, busy}) begin
+      error($sformatf("BIST status %s: expected busy %b done %b pass %b map %h, seen busy %b done %b pass %b map %h",
+                      when, busy, done, passed, map, status[0], status[1], status[2], status[38:3]));
+    end
+  endtask
+
+  // request raised at Update-DR; returns the cycles until ld_ready is back
+  longint bist_request_cycle;
+
+  task run_bist_once(output longint cycles);
+    longint start;
+    tap.set_request(1'b1);
+    start = tap.update_dr_cycle;
+    bist_request_cycle = start;
+    while (pins.ld_ready === 1'b1) begin
+      tick();
+      if (cycle - start > 200) begin
+        error("BIST request did not lower ld_ready");
+        break;
+      end
+    end
+    while (pins.ld_ready !== 1'b1) begin
+      tick();
+      if (cycle - start > 20000) begin
+        error("BIST did not finish");
+        break;
+      end
+    end
+    cycles = cycle - start;
+    forget_memories();
+  endtask
+
+  // the stuck bit must have reached exactly one memory
+  function void check_fault_hits();
+    if (attn_fault_pkg::hits.size() != 1) begin
+      error($sformatf("stuck bit for '%s' reached %0d memories, expected exactly one", attn_fault_pkg::instance_pattern, attn_fault_pkg::hits.size()));
+      foreach (attn_fault_pkg::hits[path]) begin
+        error($sformatf("stuck bit reached %s", path));
+      end
+    end
+  endfunction
+
+  task expect_ready_stays(input int count);
+    repeat (count) begin
+      tick();
+      if (pins.ld_ready !== 1'b1) begin
+        error("ld_ready dropped with no load, pass or BIST asked for");
+        break;
+      end
+    end
+  endtask
+
+  task run_bist();
+    logic [31:0] idcode;
+    logic [31:0] value;
+    logic [63:0] data;
+    logic [511:0] row;
+    longint cycles;
+    longint start;
+
+    // IDCODE after reset and by instruction, BYPASS for the rest
+    tap.shift(1'b0, 32, 64'd0, data);
+    if (data[31:0] !== 32'h1A77_E001) begin
+      error($sformatf("IDCODE selected after reset: expected 1a77e001, seen %h", data[31:0]));
+    end
+    tap.read_idcode(idcode);
+    if (idcode !== 32'h1A77_E001) begin
+      error($sformatf("IDCODE: expected 1a77e001, seen %h", idcode));
+    end
+    for (int i = 0; i < 4; i++) begin
+      logic [3:0] code;
+      logic [63:0] pattern;
+      code = (i == 0) ? 4'b1111 : (i == 1) ? 4'b0000 : (i == 2) ? 4'b0111 : 4'b1010;
+      pattern = {$urandom, $urandom};
+      tap.load_instruction(code);
+      tap.shift(1'b0, 12, pattern, data);
+      if (data[11:0] !== {pattern[10:0], 1'b0}) begin
+        error($sformatf("BYPASS with instruction %b: shifted %h, seen %h", code, pattern[11:0], data[11:0]));
+      end
+    end
+    expect_status("before any run", 1'b0, 1'b0, 1'b0, '0);
+
+    // clean run, with a load waiting through it
+    row = random_row(1'b0, 2, 8);
+    fork
+      run_bist_once(cycles);
+      begin
+        while (pins.ld_ready === 1'b1) begin
+          tick();
+        end
+        wait_cycles(300);
+        ring.read(8'h02, value);
+        if (value[1:0] !== 2'b10) begin
+          error($sformatf("STATUS during BIST: expected 2, seen %h", value));
+        end
+        expect_status("during a run", 1'b1, 1'b0, 1'b0, '0);
+        load.send(3'd0, 10'd9, row);
+      end
+    join
+    $display("BIST: clean run ready again after %0d cycles", cycles);
+    if (cycles < 2560) begin
+      error($sformatf("BIST took %0d cycles, fewer than its 2,560 operations", cycles));
+    end
+    if (load.last_accept_cycle < bist_request_cycle + 2560) begin
+      error("a load was taken while BIST ran");
+    end
+    expect_status("after a clean run", 1'b0, 1'b1, 1'b1, '0);
+    wait_cycles(20);
+    ring.read(8'h02, value);
+    if (value !== 32'd0) begin
+      error($sformatf("STATUS after BIST: expected 0, seen %h", value));
+    end
+    tap.set_request(1'b0);
+    expect_ready_stays(200);
+
+    // stuck bit in slice 1, V1
+    attn_fault_pkg::instance_pattern = "u_slice1.u_kv_store.u_value1.";
+    attn_fault_pkg::bit_index = int'($urandom_range(127));
+    attn_fault_pkg::stuck_value = 1'($urandom_range(1));
+    attn_fault_pkg::enable = 1'b1;
+    attn_fault_pkg::hits.delete();
+    run_bist_once(cycles);
+    attn_fault_pkg::enable = 1'b0;
+    check_fault_hits();
+    expect_status("with a stuck bit in slice 1 V1", 1'b0, 1'b1, 1'b0, SLICE1_V1);
+
+    // stuck bit in the top's dO1
+    attn_fault_pkg::instance_pattern = "u_qdo_store.u_gradient1.";
+    attn_fault_pkg::bit_index = int'($urandom_range(127));
+    attn_fault_pkg::stuck_value = 1'($urandom_range(1));
+    attn_fault_pkg::enable = 1'b1;
+    attn_fault_pkg::hits.delete();
+    tap.set_request(1'b0);
+    run_bist_once(cycles);
+    attn_fault_pkg::enable = 1'b0;
+    check_fault_hits();
+    expect_status("with a stuck bit in dO1", 1'b0, 1'b1, 1'b0, 36'd1 << 35);
+
+    // resets after a completed run, request still set: no restart
+    load_keys(0, 64);
+    load_rows(0, 2);
+    wait_cycles(30);
+    core_reset();
+    wait_cycles(10);
+    expect_ready_stays(3200);
+    expect_status("after a core reset", 1'b0, 1'b0, 1'b0, '0);
+    run_pass(64, 2, 1'b0, 0);
+    tap_reset();
+    tap.reset_by_tms();
+    expect_ready_stays(3200);
+    run_pass(64, 2, 1'b1, 0);
+
+    // request now cleared by the TAP reset: again no restart
+    wait_cycles(30);
+    core_reset();
+    wait_cycles(10);
+    expect_ready_stays(3200);
+    tap_reset();
+    tap.reset_by_tms();
+    expect_ready_stays(1000);
+    run_pass(64, 2, 1'b0, 0);
+
+    // request during a pass waits for its end
+    load_keys(64, 192);
+    load_rows(2, 2);
+    load.send_pass(256, 4, 1'b0, 0);
+    tap.set_request(1'b1);
+    start = tap.update_dr_cycle;
+    ring.read(8'h02, value);
+    if (value[1:0] !== 2'b01) begin
+      error($sformatf("STATUS with a pass running and BIST pending: expected 1, seen %h", value));
+    end
+    load.wait_idle(20000);
+    if (cycle - last_beat_cycle < 2560) begin
+      error($sformatf("BIST asked for during a pass ended %0d cycles after the pass, so it started before the pass ended", cycle - last_beat_cycle));
+    end
+    forget_memories();
+    expect_status("after a run held behind a pass", 1'b0, 1'b1, 1'b1, '0);
+
+    // TAP reset aborts a running test
+    tap.set_request(1'b0);
+    tap.set_request(1'b1);
+    start = tap.update_dr_cycle;
+    wait_cycles(800);
+    if (pins.ld_ready !== 1'b0) begin
+      error("ld_ready high while BIST runs");
+    end
+    tap_reset();
+    while (pins.ld_ready !== 1'b1 && cycle - start < 20000) begin
+      tick();
+    end
+    if (cycle - start >= 2560) begin
+      error($sformatf("TAP reset did not abort BIST (ready after %0d cycles)", cycle - start));
+    end
+    forget_memories();
+    tap.reset_by_tms();
+    expect_status("after an aborted run", 1'b0, 1'b0, 1'b0, '0);
+
+    // TAP reset cancels a request held behind a pass
+    load_keys(0, 256);
+    load_rows(0, 2);
+    load.send_pass(256, 2, 1'b1, 0);
+    tap.set_request(1'b1);
+    if (expected.size() == 0) begin
+      error("bench: pass ended before the BIST request");
+    end
+    tap_reset();
+    load.wait_idle();
+    expect_ready_stays(3200);
+    tap.reset_by_tms();
+    run_pass(256, 1, 1'b0, 0);
+
+    // core reset aborts a running test, and the set request does not restart it
+    tap.set_request(1'b1);
+    wait_cycles(600);
+    core_reset();
+    wait_cycles(10);
+    expect_ready_stays(3200);
+    forget_memories();
+    expect_status("after a core reset in a run", 1'b0, 1'b0, 1'b0, '0);
+    load_keys(0, 64);
+    load_rows(0, 2);
+    run_pass(64, 2, 1'b0, 0);
+    tap.set_request(1'b0);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // NaN and infinity in every input
+
+  task put_key(input int k, input int element, input logic [7:0] code);
+    logic [511:0] row;
+    row = key_rows[k];
+    row[8 * element +: 8] = code;
+    load.send(3'd0, 10'(k), row);
+  endtask
+
+  task put_value(input int k, input int element, input logic [7:0] code);
+    logic [511:0] row;
+    row = value_rows[k];
+    row[8 * element +: 8] = code;
+    load.send(3'd1, 10'(k), row);
+  endtask
+
+  task put_query(input int r, input int element, input logic [7:0] code);
+    logic [511:0] row;
+    row = query_rows[r];
+    row[8 * element +: 8] = code;
+    load.send(3'd2, 10'(r), row);
+  endtask
+
+  task put_gradient(input int r, input int element, input logic [7:0] code);
+    logic [511:0] row;
+    row = gradient_rows[r];
+    row[8 * element +: 8] = code;
+    load.send(3'd3, 10'(r), row);
+  endtask
+
+  task run_special();
+    logic [511:0] row;
+
+    ring.write_scale(0);
+    ring.write_bias(0, 0);
+    ring.write_bias(1, 32767);
+    ring.write_bias(2, -32768);
+    load_keys(0, 64);
+    load_rows(0, 8);
+
+    // NaN in Q, K and V
+    put_query(1, 10, 8'h7F);
+    put_key(13, 0, 8'hFF);
+    put_value(22, 40, 8'h7F);
+    put_value(3, 5, 8'h00);
+    put_value(4, 5, 8'h80);
+    run_pass(13, 3, 1'b0, 0);
+    run_pass(14, 3, 1'b0, 0);
+    run_pass(64, 3, 1'b0, 0);
+    run_pass(16, 3, 1'b1, 0);
+
+    // infinity and NaN in dO
+    put_gradient(2, 5, 8'h7C);
+    put_gradient(3, 5, 8'hFC);
+    put_gradient(4, 7, 8'h7D);
+    put_gradient(5, 5, 8'h7C);
+    put_gradient(5, 6, 8'hFC);
+    put_gradient(6, 9, 8'hFF);
+    run_pass(13, 7, 1'b1, 0);
+    run_pass(64, 7, 1'b1, 0);
+
+    // largest and smallest codes
+    row = '0;
+    for (int i = 0; i < 64; i++) begin
+      row[8 * i +: 8] = (i % 3 == 0) ? 8'hFE : 8'h7E;
+    end
+    load.send(3'd2, 10'd7, row);
+    load.send(3'd0, 10'd30, row);
+    load.send(3'd1, 10'd30, row);
+    for (int i = 0; i < 64; i++) begin
+      row[8 * i +: 8] = (i % 5 == 0) ? 8'hFB : 8'h7B;
+    end
+    load.send(3'd3, 10'd7, row);
+    for (int i = 0; i < 64; i++) begin
+      row[8 * i +: 8] = 8'($urandom_range(7)) | (8'($urandom_range(1)) << 7);
+    end
+    load.send(3'd0, 10'd31, row);
+    load.send(3'd1, 10'd33, row);
+    run_pass(40, 8, 1'b0, 1);
+    run_pass(40, 8, 1'b1, 2);
+    ring.write_scale(15);
+    run_pass(40, 8, 1'b0, 0);
+    run_pass(40, 8, 1'b1, 0);
+    ring.write_scale(-16);
+    run_pass(40, 8, 1'b0, 1);
+    run_pass(40, 8, 1'b1, 2);
+
+    // last Q or dO beat and the pass command back to back
+    ring.write_scale(-1);
+    load.send(3'd2, 10'd0, random_row(1'b0, 2, 8));
+    run_pass(64, 1, 1'b0, 0);
+    load.send(3'd3, 10'd0, random_row(1'b1, 8, 22));
+    run_pass(64, 1, 1'b1, 0);
+    load.send(3'd2, 10'd1, random_row(1'b0, 2, 8));
+    load.send(3'd3, 10'd1, random_row(1'b1, 8, 22));
+    run_pass(64, 2, 1'b1, 0);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // register ring
+
+  task run_ring();
+    logic [31:0] value;
+    logic [47:0] data;
+    bit was_lost;
+    int id;
+    int addresses[10] = '{8'h03, 8'h04, 8'h0F, 8'h20, 8'h21, 8'h40, 8'h7F, 8'h80, 8'hC3, 8'hFF};
+
+    // reset values and every register
+    ring.read(8'h00, value);
+    ring.read(8'h01, value);
+    ring.read(8'h02, value);
+    if (value !== 32'd0) begin
+      error($sformatf("STATUS at rest: expected 0, seen %h", value));
+    end
+    for (int h = 0; h < 16; h++) begin
+      ring.read(8'h10 + h, value);
+    end
+    ring.write(8'h01, 32'hFFFF_FFE5);
+    ring.write(8'h01, 32'h0000_0010);
+    for (int h = 0; h < 16; h++) begin
+      ring.write(8'h10 + h, $urandom);
+    end
+    for (int h = 0; h < 16; h++) begin
+      ring.read(8'h10 + h, value);
+    end
+    ring.read(8'h01, value);
+
+    // read-only and unused addresses
+    ring.write(8'h00, 32'h1234_5678);
+    ring.write(8'h02, 32'hFFFF_FFFF);
+    foreach (addresses[i]) begin
+      ring.write(addresses[i], $urandom);
+      ring.read(addresses[i], value);
+    end
+    ring.read(8'h00, value);
+    ring.read(8'h02, value);
+
+    // packets for other nodes, responses and reserved kinds pass through
+    for (int i = 0; i < 24; i++) begin
+      logic [1:0] kind;
+      kind = 2'($urandom_range(3));
+      id = ring.post(ring.packet(kind, int'($urandom_range(63, (kind == 1 || kind == 2) ? 1 : 0)),
+                                     (i % 2) ? 8'h10 + i % 16 : 8'h01, $urandom));
+    end
+    ring.drain();
+    ring.read(8'h01, value);
+    for (int h = 0; h < 16; h++) begin
+      ring.read(8'h10 + h, value);
+    end
+
+    // back-to-back mix
+    for (int i = 0; i < 40; i++) begin
+      logic [1:0] kind;
+      kind = 2'($urandom_range(3));
+      id = ring.post(ring.packet(kind, ($urandom_range(3) == 0) ? 1 : 0,
+                                     ($urandom_range(1)) ? 8'h10 + i % 16 : 8'($urandom_range(3)), $urandom));
+    end
+    ring.drain();
+
+    // a bias write during a pass applies from the next pass
+    load_keys(0, 256);
+    load_rows(0, 4);
+    ring.write_scale(-1);
+    ring.write_bias(2, 100);
+    load.send_pass(256, 4, 1'b0, 2);
+    while (beats_checked == 0 || expected.size() > 12) begin
+      tick();
+    end
+    ring.write_bias(2, -300);
+    ring.write_scale(1);
+    ring.read(8'h02, value);
+    if (value !== 32'd1) begin
+      error($sformatf("STATUS during a pass: expected 1, seen %h", value));
+    end
+    load.wait_idle();
+    run_pass(256, 2, 1'b0, 2);
+    run_pass(256, 1, 1'b1, 2);
+    wait_cycles(20);
+    ring.read(8'h02, value);
+    if (value !== 32'd0) begin
+      error($sformatf("STATUS after a pass: expected 0, seen %h", value));
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // golden cases written by the reference model
+
+  function int count_lines(string name);
+    int file;
+    int lines;
+    string text;
+    file = $fopen(name, "r");
+    if (file == 0) begin
+      return -1;
+    end
+    lines = 0;
+    while ($fgets(text, file) > 0) begin
+      for (int i = 0; i < text.len(); i++) begin
+        if (text[i] == "/") begin
+          break;
+        end
+        if (text[i] != " " && text[i] != "\n" && text[i] != "\r" && text[i] != "\t") begin
+          lines++;
+          break;
+        end
+      end
+    end
+    $fclose(file);
+    return lines;
+  endfunction
+
+  logic [31:0] golden_params[0:4];
+  logic [511:0] golden_key[0:1023];
+  logic [511:0] golden_value[0:1023];
+  logic [511:0] golden_query[0:127];
+  logic [511:0] golden_gradient[0:127];
+  logic [255:0] golden_forward[0:511];
+  logic [255:0] golden_backward[0:8191];
+
+  task run_golden();
+    string folder = "tests/cases/";
+    string names[7] = '{"params", "key", "value", "query", "gradient", "forward", "backward"};
+    int lines[7];
+    int keys;
+    int rows;
+    int head;
+    int golden_scale;
+    int golden_bias;
+    int per_row;
+    beat_t model[$];
+
+    foreach (names[i]) begin
+      lines[i] = count_lines({folder, "golden_", names[i], ".memh"});
+      if (lines[i] < 0) begin
+        error($sformatf("golden file %sgolden_%s.memh is missing", folder, names[i]));
+        return;
+      end
+    end
+    $readmemh({folder, "golden_params.memh"}, golden_params);
+    keys = int'(golden_params[0]);
+    rows = int'(golden_params[1]);
+    head = int'(golden_params[2]);
+    golden_scale = int'($signed(golden_params[3][4:0]));
+    golden_bias = int'($signed(golden_params[4][15:0]));
+    per_row = (keys + 15) / 16;
+    note($sformatf("golden case: %0d keys, %0d rows, head %0d, scale %0d, bias %0d", keys, rows, head, golden_scale, golden_bias));
+    if (lines[0] != 5 || keys < 1 || keys > 1024 || rows < 1 || rows > 128 || head > 15) begin
+      error("golden parameters out of range");
+      return;
+    end
+    if (lines[1] != keys || lines[2] != keys || lines[3] != rows || lines[4] != rows || lines[5] != 4 * rows || lines[6] != rows * per_row) begin
+      error($sformatf("golden files have %p lines, not as the parameters give", lines));
+      return;
+    end
+    $readmemh({folder, "golden_key.memh"}, golden_key, 0, keys - 1);
+    $readmemh({folder, "golden_value.memh"}, golden_value, 0, keys - 1);
+    $readmemh({folder, "golden_query.memh"}, golden_query, 0, rows - 1);
+    $readmemh({folder, "golden_gradient.memh"}, golden_gradient, 0, rows - 1);
+    $readmemh({folder, "golden_forward.memh"}, golden_forward, 0, 4 * rows - 1);
+    $readmemh({folder, "golden_backward.memh"}, golden_backward, 0, rows * per_row - 1);
+
+    ring.write_scale(golden_scale);
+    ring.write_bias(head, golden_bias);
+    for (int k = 0; k < keys; k++) begin
+      load.send(3'd0, 10'(k), golden_key[k]);
+      load.send(3'd1, 10'(k), golden_value[k]);
+    end
+    for (int r = 0; r < rows; r++) begin
+      load.send(3'd2, 10'(r), golden_query[r]);
+      load.send(3'd3, 10'(r), golden_gradient[r]);
+    end
+
+    // bench model against the files
+    model.delete();
+    attn_scoreboard::pass_beats(1'b0, keys, rows, golden_scale, golden_bias, model);
+    foreach (model[i]) begin
+      if (model[i].data !== golden_forward[i]) begin
+        error($sformatf("bench model forward beat %0d: file %h, model %h", i, golden_forward[i], model[i].data));
+      end
+    end
+    model.delete();
+    attn_scoreboard::pass_beats(1'b1, keys, rows, golden_scale, golden_bias, model);
+    foreach (model[i]) begin
+      if (model[i].data !== golden_backward[i]) begin
+        error($sformatf("bench model backward beat %0d: file %h, model %h", i, golden_backward[i], model[i].data));
+      end
+    end
+
+    // engine against the files
+    load.send_pass(keys, rows, 1'b0, head);
+    expected.delete();
+    for (int i = 0; i < 4 * rows; i++) begin
+      expected.push_back('{beat_tag(1'b0, i % 4 == 3, i / 4, i % 4), golden_forward[i]});
+    end
+    load.wait_idle();
+    load.send_pass(keys, rows, 1'b1, head);
+    expected.delete();
+    for (int i = 0; i < rows * per_row; i++) begin
+      expected.push_back('{beat_tag(1'b1, i % per_row == per_row - 1, i / per_row, i % per_row), golden_backward[i]});
+    end
+    load.wait_idle();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // random mixed traffic
+
+  task run_random();
+    int loaded_keys;
+    int loaded_rows;
+    int operations;
+
+    load.gap_percent = 20;
+    partner.return_percent = 60;
+    partner.drain_percent = 70;
+    loaded_keys = int'($urandom_range(300, 40));
+    loaded_rows = int'($urandom_range(8, 2));
+    load_keys(0, loaded_keys, 1, 9);
+    load_rows(0, loaded_rows, 1, 9);
+    operations = 0;
+    while (operations < 40 && cycle < 36000) begin
+      int choice;
+      choice = int'($urandom_range(99));
+      operations++;
+      if (choice < 15) begin
+        int first;
+        int count;
+        first = int'($urandom_range(loaded_keys - 1));
+        count = int'($urandom_range(24, 1));
+        if (first + count > 1024) begin
+          count = 1024 - first;
+        end
+        load_keys(first, count, 1, 9);
+        if (first + count > loaded_keys) begin
+          loaded_keys = first + count;
+        end
+      end else if (choice < 25) begin
+        int first;
+        first = int'($urandom_range(loaded_rows));
+        load_rows(first, 1, 1, 9);
+        if (first + 1 > loaded_rows) begin
+          loaded_rows = first + 1;
+        end
+      end else if (choice < 35) begin
+        load.wait_idle();
+        if ($urandom_range(1)) begin
+          ring.write_scale(int'($urandom_range(4)) - 3);
+        end else begin
+          ring.write_bias(int'($urandom_range(15)), int'($urandom_range(4095)) - 2048);
+        end
+      end else if (choice < 40) begin
+        if ($urandom_range(1)) begin
+          load.send(3'(5 + $urandom_range(2)), 10'($urandom), random_row(1'b0, 2, 8));
+        end else begin
+          load.send_pass(($urandom_range(1)) ? 0 : 1025 + int'($urandom_range(1000)), 2, 1'($urandom_range(1)), 0);
+        end
+      end else if (choice < 45) begin
+        partner.withhold = 1'b1;
+        fork
+          begin
+            wait_cycles(int'($urandom_range(300, 20)));
+            partner.withhold = 1'b0;
+          end
+        join_none
+      end else begin
+        int keys;
+        int rows;
+        bit backward;
+        backward = 1'($urandom_range(1));
+        keys = ($urandom_range(3) == 0) ? int'($urandom_range(loaded_keys, 1)) : int'($urandom_range(loaded_keys < 70 ? loaded_keys : 70, 1));
+        rows = int'($urandom_range(loaded_rows, 1));
+        if (backward && keys * rows > 600) begin
+          rows = 1;
+        end
+        if ($urandom_range(1)) begin
+          run_pass(keys, rows, backward, int'($urandom_range(15)));
+        end else begin
+          load.send_pass(keys, rows, backward, int'($urandom_range(15)));
+        end
+      end
+    end
+    load.wait_idle();
+    partner.withhold = 1'b0;
+    load.gap_percent = 0;
+  endtask
