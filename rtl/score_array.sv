@@ -300,19 +300,24 @@ module score_array
   end
 
   // last tree levels and the carry-save accumulator
-  // zero bits of the rows entering the last levels, the accumulator's carry
-  // row last with at least its lowest bit
-  function automatic logic [6*TREE_ROWS_MAX-1:0] final_zeros();
+  // Zero bits of the accumulator's carry row. The row feeds back into the
+  // levels that make it, so the count is repeated until it settles.
+  function automatic int carry_zeros();
     logic [6*TREE_ROWS_MAX-1:0] zeros_in;
-    zeros_in = '0;
-    for (int row = 0; row < MIDDLE_ROWS; row++) begin
-      zeros_in[6*row +: 6] = 6'(tree_low_zeros(LANES, ALIGN_LEVELS + MIDDLE_LEVELS, row, '0));
+    int zeros;
+    zeros = 1;
+    for (int pass = 0; pass < 8; pass++) begin
+      zeros_in = '0;
+      for (int row = 0; row < MIDDLE_ROWS; row++) begin
+        zeros_in[6*row +: 6] = 6'(tree_low_zeros(LANES, ALIGN_LEVELS + MIDDLE_LEVELS, row, '0));
+      end
+      zeros_in[6*(MIDDLE_ROWS+1) +: 6] = 6'(zeros);
+      zeros = tree_low_zeros(FINAL_ROWS, tree_levels(FINAL_ROWS), 1, zeros_in);
     end
-    zeros_in[6*(MIDDLE_ROWS+1) +: 6] = 6'd1;
-    return zeros_in;
+    return zeros;
   endfunction
 
-  localparam int CARRY_ZEROS = tree_low_zeros(FINAL_ROWS, tree_levels(FINAL_ROWS), 1, final_zeros());
+  localparam int CARRY_ZEROS = carry_zeros();
 
   logic [WIDTH-1:0]           accumulator_sum;
   logic [WIDTH-1:CARRY_ZEROS] accumulator_kept;

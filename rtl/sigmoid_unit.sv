@@ -114,13 +114,13 @@ module sigmoid_unit
   // the offset below.
   localparam int RISE3_BITS = RISE_BITS + 3;
 
-  logic [P_WIDTH-1:0]         entry_base;
+  logic [15:0]                entry_base;
   logic signed [RISE3_BITS-1:0] entry_rise;
   logic signed [RISE3_BITS-1:0] entry_rise3;
-  logic [P_WIDTH-1:0]         base;
+  logic [15:0]                base;
   logic signed [RISE3_BITS-1:0] rise;
   logic signed [RISE3_BITS-1:0] rise3;
-  logic [P_WIDTH-1:0]         base_q;
+  logic [15:0]                base_q;
   logic signed [RISE3_BITS-1:0] rise_q;
   logic signed [RISE3_BITS-1:0] rise3_q;
   logic [SEGMENT_BITS-1:0]    offset_d;
@@ -129,16 +129,16 @@ module sigmoid_unit
 
   always_comb begin
     if (flat_q) begin
-      entry_base = P_WIDTH'(SIGMOID_BASE[SEGMENTS]);
+      entry_base = 16'(SIGMOID_BASE[SEGMENTS]);
       entry_rise = '0;
       entry_rise3 = '0;
     end else begin
-      entry_base = P_WIDTH'(SIGMOID_BASE[{1'b0, segment_q}]);
+      entry_base = 16'(SIGMOID_BASE[{1'b0, segment_q}]);
       entry_rise = RISE3_BITS'(SIGMOID_RISE[segment_q]);
       entry_rise3 = RISE3_BITS'(3 * int'(SIGMOID_RISE[segment_q]));
     end
     if (negative_q) begin
-      base = ONE - entry_base;
+      base = 16'(ONE - P_WIDTH'(entry_base));
       rise = -entry_rise;
       rise3 = -entry_rise3;
     end else begin
@@ -148,6 +148,7 @@ module sigmoid_unit
     end
   end
 
+  // Every base lies in [1/2, 1), so base and 1 - base fit in 16 bits.
   always_ff @(posedge clk) begin
     base_q <= base;
     rise_q <= rise;

@@ -48,8 +48,15 @@ module slot_phase
     end
   end
 
+  // Reset as well, because the forward follower's tags are read before its
+  // first strobe and would carry unknowns into the sums.
   always_ff @(posedge clk) begin
-    if (slot) begin
+    if (rst) begin
+      address_q <= '0;
+      key_valid_q <= 1'b0;
+      row_start_q <= 1'b0;
+      row_end_q <= 1'b0;
+    end else if (slot) begin
       address_q <= address;
       key_valid_q <= slot_key_valid;
       row_start_q <= restart;
