@@ -33,6 +33,13 @@ module value_accum
 
   assign weight = in_key_valid & ~p_nan ? p : '0;
 
+  // An empty slot's V word may never have been read, so its code is cleared
+  // too. The weight alone already makes the term zero, but an unknown code
+  // would still turn the sum unknown in four-state simulation.
+  logic [GROUP_BITS-1:0] value_code;
+
+  assign value_code = in_key_valid ? in_value : '0;
+
   logic [PRODUCT_WIDTH-1:0] product [LANES];
   logic [3:0]               shift [LANES];
   logic                     sign [LANES];
@@ -48,7 +55,7 @@ module value_accum
     logic       value_nan;
 
     fp8_decode u_value (
-      .code     (in_value[8*lane +: 8]),
+      .code     (value_code[8*lane +: 8]),
       .wide     (1'b0),
       .sign     (sign[lane]),
       .mantissa (mantissa),
