@@ -230,6 +230,12 @@ ring_rst_n      SCALE and BIAS return to zero, packets in  a pass waiting to sta
 tap_trst_n      TAP state, instruction and request clear   a running BIST is aborted (falling edge)
 =============== ========================================== =========================================
 
+Each release takes two edges of the domain's clock. Counting the first rising
+edge of ``ring_clk`` at which ``ring_rst_n`` is high as edge 1, a packet offered
+at edges 1 and 2 is lost and the node takes packets from edge 3 on. After a
+core reset, counting likewise on ``clk`` and ``rst_n``, ``me_open`` rises at edge
+3, and ``me_credit`` is counted when sampled at edge 4 or later.
+
 After a core reset the first pass waits 32 cycles before it fetches SCALE and
 BIAS, so that an acknowledge still in flight from before the reset cannot be
 taken for a new one. The memories keep their contents through every reset. No port accepts a
