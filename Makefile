@@ -93,7 +93,8 @@ $(SLICE)/floorplan.stamp: $(SLICE)/synth.v $(SLICE_FLOW) flow/attn_slice/floorpl
 $(SLICE)/floorplan.odb: $(SLICE)/floorplan.stamp
 	$(call layout_step,attn_slice,floorplan)
 
-$(SLICE)/place.stamp: $(SLICE)/floorplan.odb $(SLICE_FLOW) flow/attn_slice/place.tcl flow/attn_slice/scan.tcl FORCE
+$(SLICE)/place.stamp: $(SLICE)/floorplan.odb $(SLICE_FLOW) flow/attn_slice/place.tcl flow/attn_slice/scan.tcl \
+                       constraints/attn_slice.sdc FORCE
 	$(call stamp,$(DONT_USE))
 $(SLICE)/place.odb: $(SLICE)/place.stamp
 	$(call layout_step,attn_slice,place)
@@ -104,12 +105,12 @@ $(SLICE)/cts.stamp: $(SLICE)/place.odb $(SLICE_FLOW) flow/attn_slice/cts.tcl con
 $(SLICE)/cts.odb: $(SLICE)/cts.stamp
 	$(call layout_step,attn_slice,cts)
 
-$(SLICE)/groute.stamp: $(SLICE)/cts.odb $(SLICE_FLOW) flow/attn_slice/groute.tcl FORCE
+$(SLICE)/groute.stamp: $(SLICE)/cts.odb $(SLICE_FLOW) flow/attn_slice/groute.tcl constraints/attn_slice.sdc FORCE
 	$(call stamp,$(FAST_LIBS))
 $(SLICE)/groute.odb: $(SLICE)/groute.stamp
 	$(call layout_step,attn_slice,groute)
 
-$(SLICE)/route.stamp: $(SLICE)/groute.odb $(SLICE_FLOW) flow/attn_slice/route.tcl FORCE
+$(SLICE)/route.stamp: $(SLICE)/groute.odb $(SLICE_FLOW) flow/attn_slice/route.tcl constraints/attn_slice.sdc FORCE
 	$(call stamp,$(FAST_LIBS))
 $(SLICE)/route.odb: $(SLICE)/route.stamp
 	$(call layout_step,attn_slice,route)
@@ -130,7 +131,7 @@ place-slice: $(SLICE)/place.odb $(SLICE)/reports/place_timing.txt
 	@cat $(SLICE)/reports/place_cells.txt
 cts-slice: $(SLICE)/cts.odb
 route-slice: $(SLICE)/route.odb
-final-slice: $(SLICE)/final.gds $(SLICE)/reports/final_timing.txt $(SLICE_VIEWS)
+final-slice: $(SLICE)/final.gds $(SLICE)/reports/final_timing.txt $(SLICE_VIEWS) $(SLICE)/scan_chains.txt
 
 # engine, with the routed slice as a hardened block
 ENGINE_FLOW := flow/common.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/attn_engine/setup.tcl
@@ -149,23 +150,23 @@ $(ENGINE)/floorplan.odb: $(ENGINE)/floorplan.stamp
 $(SLICE)/chains.txt: $(SLICE)/place.odb
 	@test -s $@
 
-$(ENGINE)/place.stamp: $(ENGINE)/floorplan.odb $(SLICE)/chains.txt $(ENGINE_FLOW) flow/attn_engine/place.tcl \
-                       flow/attn_engine/scan.tcl FORCE
+$(ENGINE)/place.stamp: $(ENGINE)/floorplan.odb $(SLICE_VIEWS) $(SLICE)/chains.txt $(ENGINE_FLOW) flow/attn_engine/place.tcl \
+                       flow/attn_engine/scan.tcl constraints/attn_engine.sdc FORCE
 	$(call stamp,$(DONT_USE))
 $(ENGINE)/place.odb: $(ENGINE)/place.stamp
 	$(call layout_step,attn_engine,place)
 
-$(ENGINE)/cts.stamp: $(ENGINE)/place.odb $(ENGINE_FLOW) flow/attn_engine/cts.tcl constraints/attn_engine.sdc FORCE
+$(ENGINE)/cts.stamp: $(ENGINE)/place.odb $(SLICE_VIEWS) $(ENGINE_FLOW) flow/attn_engine/cts.tcl constraints/attn_engine.sdc FORCE
 	$(call stamp,$(FAST_LIBS))
 $(ENGINE)/cts.odb: $(ENGINE)/cts.stamp
 	$(call layout_step,attn_engine,cts)
 
-$(ENGINE)/groute.stamp: $(ENGINE)/cts.odb $(ENGINE_FLOW) flow/attn_engine/groute.tcl FORCE
+$(ENGINE)/groute.stamp: $(ENGINE)/cts.odb $(SLICE_VIEWS) $(ENGINE_FLOW) flow/attn_engine/groute.tcl constraints/attn_engine.sdc FORCE
 	$(call stamp,$(FAST_LIBS))
 $(ENGINE)/groute.odb: $(ENGINE)/groute.stamp
 	$(call layout_step,attn_engine,groute)
 
-$(ENGINE)/route.stamp: $(ENGINE)/groute.odb $(ENGINE_FLOW) flow/attn_engine/route.tcl FORCE
+$(ENGINE)/route.stamp: $(ENGINE)/groute.odb $(SLICE_VIEWS) $(ENGINE_FLOW) flow/attn_engine/route.tcl constraints/attn_engine.sdc FORCE
 	$(call stamp,$(FAST_LIBS))
 $(ENGINE)/route.odb: $(ENGINE)/route.stamp
 	$(call layout_step,attn_engine,route)
@@ -185,7 +186,7 @@ place-engine: $(ENGINE)/place.odb $(ENGINE)/reports/place_timing.txt
 	@cat $(ENGINE)/reports/place_cells.txt
 cts-engine: $(ENGINE)/cts.odb
 route-engine: $(ENGINE)/route.odb
-final-engine: $(ENGINE)/final.gds $(ENGINE)/reports/final_timing.txt
+final-engine: $(ENGINE)/final.gds $(ENGINE)/reports/final_timing.txt $(ENGINE)/scan_chains.txt
 
 # final database, netlist, parasitics and GDS of a level
 $(BUILD)/%/final.odb: $(BUILD)/%/route.odb flow/final.tcl flow/common.tcl flow/%/setup.tcl constraints/%.sdc
@@ -193,6 +194,8 @@ $(BUILD)/%/final.odb: $(BUILD)/%/route.odb flow/final.tcl flow/common.tcl flow/%
 	@LEVEL=$* LEVEL_DIR=$(@D) BLOCK_DIR=$(SLICE) $(PNR) -log $(@D)/final.log flow/final.tcl > /dev/null 2>&1 \
 	  || { tail -20 $(@D)/final.log; exit 1; }
 $(BUILD)/%/final.def $(BUILD)/%/final.v $(BUILD)/%/final.spef: $(BUILD)/%/final.odb
+	@test -s $@
+$(BUILD)/%/place.def: $(BUILD)/%/place.odb
 	@test -s $@
 
 $(SLICE)/final.gds: $(SLICE)/final.def flow/gds_merge.py
@@ -202,14 +205,20 @@ $(ENGINE)/final.gds: $(ENGINE)/final.def $(SLICE)/final.gds $(SLICE)/attn_slice.
 	$(GDS_MERGE) --def $< --out $@ --lefs $(TECH_LEF) $(CELL_LEFS) $(RAM_LEF) $(SLICE)/attn_slice.lef \
 	  --gds $(CELL_GDS) --blocks $(SLICE)/final.gds --abstracts $(RAM_LEF)
 
+# the chains as traced in the final layout, held to the scan targets: the hand-off chain order
+$(BUILD)/%/scan_chains.txt: $(BUILD)/%/final.odb scripts/check_scan.tcl
+	@LEVEL=$* LEVEL_DIR=$(@D) BLOCK_DIR=$(SLICE) DB=$< CHAIN_FILE=$@.new \
+	  $(PNR) scripts/check_scan.tcl 2>&1 | $(PNR_QUIET) | tail -3
+	@mv $@.new $@
+
 # routed timing in every mode at the slow and fast corners, from the extracted parasitics
 FINAL_CORNERS := ss ff
 $(BUILD)/%/reports/final_timing.txt: $(BUILD)/%/final.spef flow/timing.tcl constraints/%.sdc
 	@mkdir -p $(@D)
-	@for mode in $(MODES); do for corner in $(FINAL_CORNERS); do \
+	@for corner in $(FINAL_CORNERS); do for mode in $(MODES); do \
 	  LEVEL=$* LEVEL_DIR=$(BUILD)/$* BLOCK_DIR=$(SLICE) MODE=$$mode CORNER=$$corner STAGE=final \
 	  SDC=constraints/$*.sdc $(PNR_NARROW) -log $(@D)/final_$${mode}_$$corner.log flow/timing.tcl > /dev/null 2>&1 & \
-	done; done; wait
+	done; wait; done
 	@for mode in $(MODES); do for corner in $(FINAL_CORNERS); do \
 	  test -s $(@D)/final_$${mode}_$$corner.wns || { echo "timing of $* in $$mode at $$corner failed:"; \
 	    tail -5 $(@D)/final_$${mode}_$$corner.log; exit 1; }; done; done
@@ -235,13 +244,14 @@ $(BUILD)/%/reports/place_timing.txt: $(BUILD)/%/timing.stamp
 	   for mode in $(MODES); do cat $(@D)/place_$$mode.wns; done; } > $@
 	@cat $@
 
-# picture of a placed level: make picture LEVEL=attn_slice, or the engine by default
+# picture of a level: make picture LEVEL=attn_slice STAGE=final, or the placed engine by default
 LEVEL ?= attn_engine
-picture: $(BUILD)/$(LEVEL)/place.odb
-	LEVEL_DIR=$(BUILD)/$(LEVEL) PICTURE=$(BUILD)/$(LEVEL)/reports/placement.png \
+STAGE ?= place
+picture: $(BUILD)/$(LEVEL)/$(STAGE).def
+	LEVEL_DIR=$(BUILD)/$(LEVEL) DEF=$< PICTURE=$(BUILD)/$(LEVEL)/reports/$(STAGE).png \
 	BLOCK_LEFS="$(if $(filter attn_engine,$(LEVEL)),$(SLICE)/attn_slice.lef)" \
 	$(VIEWER) flow/picture.tcl > $(BUILD)/$(LEVEL)/picture.log 2>&1 || { tail -20 $(BUILD)/$(LEVEL)/picture.log; exit 1; }
-	@echo "wrote $(BUILD)/$(LEVEL)/reports/placement.png"
+	@echo "wrote $(BUILD)/$(LEVEL)/reports/$(STAGE).png"
 
 # floorplan targets of the placed levels
 check-floorplan-slice: $(SLICE)/place.odb
@@ -262,7 +272,6 @@ check-floorplan-bad: $(SLICE)/place.odb
 	@echo "the bad floorplan was refused"
 
 # scan chains of a placed or final level: make check-scan LEVEL=attn_slice STAGE=final
-STAGE ?= place
 check-scan: $(BUILD)/$(LEVEL)/$(STAGE).odb
 	LEVEL=$(LEVEL) LEVEL_DIR=$(BUILD)/$(LEVEL) BLOCK_DIR=$(SLICE) DB=$< \
 	  $(PNR) scripts/check_scan.tcl 2>&1 | $(PNR_QUIET)
@@ -301,9 +310,9 @@ FLAT_INPUTS := $(ENGINE)/final.spef $(ENGINE)/final.v $(SLICE)/final.spef $(SLIC
                constraints/attn_engine.sdc flow/common.tcl scripts/flat_design.tcl
 $(ENGINE)/reports/flat_timing.txt: $(FLAT_INPUTS) scripts/flat_timing.tcl
 	@mkdir -p $(@D)
-	@failed=0; for mode in $(MODES); do for corner in $(FINAL_CORNERS); do \
+	@for corner in $(FINAL_CORNERS); do for mode in $(MODES); do \
 	  MODE=$$mode CORNER=$$corner $(FLAT_RUN) -log $(@D)/flat_$${mode}_$$corner.log scripts/flat_timing.tcl \
-	    > /dev/null 2>&1 & done; done; wait
+	    > /dev/null 2>&1 & done; wait; done
 	@{ printf "%-8s %-6s %9s %11s %9s\n" mode corner "WNS (ps)" "TNS (ps)" "hold (ps)"; \
 	   for mode in $(MODES); do for corner in $(FINAL_CORNERS); do \
 	     cat $(@D)/flat_$${mode}_$$corner.wns 2>/dev/null || echo "$$mode $$corner did not run"; done; done; } > $@.new

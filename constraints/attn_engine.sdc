@@ -1,6 +1,6 @@
 # attn_engine timing constraints, in ps and fF
 
-# mode: func, shift, capture or bist, as set by the sign-off run or the flow
+# mode: func, shift, capture or bist, as set by the sign-off run, or flow for the layout's own repair
 if {[info exists SIGNOFF_MODE]} {
     set mode $SIGNOFF_MODE
 } elseif {[info exists ::env(SIGNOFF_MODE)]} {
@@ -13,6 +13,7 @@ switch $mode {
     shift   { set clk_period 10000; set ring_period 10000; set test_mode 1; set shift_enable 1 }
     capture { set clk_period 1000;  set ring_period 4000;  set test_mode 1; set shift_enable 0 }
     bist    { set clk_period 1000;  set ring_period 4000;  set test_mode 0; set shift_enable 0 }
+    flow    { set clk_period 1000;  set ring_period 4000;  set test_mode {}; set shift_enable {} }
     default { error "attn_engine.sdc: unknown mode $mode" }
 }
 set tck_period 20000
@@ -37,8 +38,12 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
 # test mode
 # Scan shift and capture tie scan_mode high. bist_mode is a register of the BIST controller, not
 # a port, so bist is timed exactly as func and differs only in the paths exercised.
-set_case_analysis $test_mode [get_ports scan_mode]
-set_case_analysis $shift_enable [get_ports scan_en]
+# The layout's own mode leaves both free, so that one repair sees the shift paths' hold, the
+# scan_en tree and every functional path at 1 GHz.
+if {$mode ne "flow"} {
+    set_case_analysis $test_mode [get_ports scan_mode]
+    set_case_analysis $shift_enable [get_ports scan_en]
+}
 
 # drivers and loads
 if {![info exists abstract_view]} {
@@ -97,6 +102,13 @@ set_input_delay {*}$core -min 0 [get_ports {scan_mode scan_en scan_in*}]
 set_output_delay {*}$core -max [expr {0.4 * $clk_period}] [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]
 
+# In the layout's own mode scan_en and scan_mode are free. scan_en changes only while the clocks
+# run at the shift rate, and scan_mode is static in every mode, so their paths (scan_en's to the
+# slices' trees, which no 1 GHz cycle can reach) keep their hold check alone there.
+if {$mode eq "flow"} {
+    set_false_path -setup -from [get_ports {scan_en scan_mode}]
+}
+
 # resets
 # In func and bist every reset pin is asynchronous: it is asserted at any time and released
 # through a synchronizer of its own domain. Such a pin is timed only against the crossing bound,
@@ -130,7 +142,14 @@ set_false_path -hold -from $async_resets
 # clk, ring_clk and tck are asynchronous. Every crossing goes through a synchronizer or a
 # handshake whose data is held while it is sampled, so setup between the clocks has no meaning,
 # but the wire is kept within one core period and hold is not checked.
-foreach {from to} {clk ring_clk ring_clk clk clk tck tck clk} {
+# While shifting, the tester drives clk and ring_clk in phase from its one shift clock, and every
+# flop on them takes its scan input. The chains that pass from clk to ring_clk through a lockup
+# latch are then timed as on one clock, setup and hold alike.
+set crossings {clk tck tck clk}
+if {$mode ne "shift"} {
+    lappend crossings clk ring_clk ring_clk clk
+}
+foreach {from to} $crossings {
     set_max_delay 1000 -ignore_clock_latency -from [get_clocks $from] -to [get_clocks $to]
     set_false_path -hold -from [get_clocks $from] -to [get_clocks $to]
 }

@@ -4,8 +4,8 @@ set flow_dir [file dirname [file normalize [info script]]]
 set root_dir [file dirname $flow_dir]
 set platform_dir $env(PLATFORM_DIR)
 
-# libraries and views
-proc read_libraries {{extra_lefs {}} {extra_libs {}}} {
+# libraries and views, at one corner or several; a block's Liberty name holds %s for the corner
+proc read_libraries {{extra_lefs {}} {extra_libs {}} {corners ss}} {
     read_lef $::env(TECH_LEF)
     foreach lef $::env(CELL_LEFS) {
         read_lef $lef
@@ -14,12 +14,24 @@ proc read_libraries {{extra_lefs {}} {extra_libs {}}} {
     foreach lef $extra_lefs {
         read_lef $lef
     }
-    foreach lib $::env(SLOW_LIBS) {
-        read_liberty $lib
+    set cell_libs {ss SLOW_LIBS tt TYPICAL_LIBS ff FAST_LIBS}
+    set option {}
+    if {[llength $corners] > 1} {
+        define_corners {*}$corners
     }
-    read_liberty $::env(RAM_LIB)
-    foreach lib $extra_libs {
-        read_liberty $lib
+    foreach corner $corners {
+        if {[llength $corners] > 1} {
+            set option [list -corner $corner]
+        }
+        foreach lib $::env([dict get $cell_libs $corner]) {
+            read_liberty {*}$option $lib
+        }
+
+        # The memory has a typical view only, which serves every corner under a wider derate.
+        read_liberty {*}$option $::env(RAM_LIB)
+        foreach lib $extra_libs {
+            read_liberty {*}$option [format $lib $corner]
+        }
     }
 }
 
@@ -76,35 +88,16 @@ proc read_constraints {sdc mode} {
     }
 }
 
-# Every endpoint and input must be constrained. Until the scan chains are stitched, the scan
-# outputs are tied low and have no path, so those ports alone may stand unconstrained.
-proc check_constrained {{unstitched {}}} {
+# Every endpoint and input must be constrained. The report lists the offenders under a Warning
+# line for each kind; the tool's own messages may come in between.
+proc check_constrained {} {
     with_output_to_variable report {check_setup -verbose}
-    set section ""
     set faults {}
-    set excused 0
     foreach line [split $report "\n"] {
-        if {[regexp {^Warning: (.*)$} $line -> section]} {
-            continue
+        set line [string trim $line]
+        if {$line ne "" && ![string match Warning:* $line] && ![string match {\[*\]*} $line]} {
+            lappend faults $line
         }
-        set name [string trim $line]
-        if {$name eq ""} continue
-        set allowed 0
-        if {[string match "*unconstrained endpoints*" $section]} {
-            foreach pattern $unstitched {
-                if {[string match $pattern $name]} {
-                    set allowed 1
-                }
-            }
-        }
-        if {$allowed} {
-            incr excused
-        } else {
-            lappend faults "$section $name"
-        }
-    }
-    if {$excused} {
-        puts "check_setup: $excused unstitched scan outputs are left unconstrained"
     }
     if {[llength $faults]} {
         puts $report
@@ -232,5 +225,238 @@ proc report_cells {file} {
     foreach flavour {L R SL} {
         puts $channel [format "%-4s cells       %8d %5.1f %%" ${flavour}VT $vt($flavour) [expr {100.0 * $vt($flavour) / max($cells, 1)}]]
     }
+    close $channel
+}
+
+# Memories come off the clock before the tree is built, so that the tree builder does not give
+# them a macro tree of their own (which clocked them up to 150 ps apart from their registers).
+proc detach_memory_clocks {} {
+    set detached {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock] || ![string match fakeram* [[$inst getMaster] getName]]} continue
+        set pin [$inst findITerm clk]
+        lappend detached [list $pin [$pin getNet]]
+        $pin disconnect
+    }
+    return $detached
+}
+
+# Each memory then goes back on the tree of its own clock net, through a buffer of its own
+# beside its clock pin. The buffer hangs where the nearest leaf buffer does, so the memory is
+# clocked with the registers around it, and its 25 fF pin slows no leaf.
+proc attach_memory_clocks {detached} {
+    set block [ord::get_db_block]
+    set index 0
+    foreach entry $detached {
+        lassign $entry pin net
+        set memory [$pin getInst]
+        set box [$pin getBBox]
+        set x [$box xCenter]
+        set y [$box yCenter]
+        set nearest ""
+        foreach leaf [clock_leaves $net] {
+            set driver [net_driver $leaf]
+            if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} continue
+            if {![llength [lmap iterm [$leaf getITerms] {
+                expr {[is_register [$iterm getInst]] ? $iterm : [continue]}}]]} continue
+            set place [$driver getBBox]
+            set distance [expr {abs([$place xCenter] - $x) + abs([$place yCenter] - $y)}]
+            if {$nearest eq "" || $distance < $best} {
+                set nearest $driver
+                set best $distance
+            }
+        }
+        if {$nearest eq ""} {
+            error "no leaf of [$net getName] for [$memory getName]"
+        }
+
+        # beside the pin, outside the memory's edge that holds it
+        set edge [$memory getBBox]
+        set offset [ord::microns_to_dbu 3.0]
+        set x [expr {abs($x - [$edge xMin]) < abs($x - [$edge xMax]) ? [$edge xMin] - $offset : [$edge xMax] + $offset}]
+        set buffer [odb::dbInst_create $block [$nearest getMaster] "clkbuf_memory_[incr index]"]
+        set memory_net [odb::dbNet_create $block "clknet_memory_$index"]
+        $memory_net setSigType CLOCK
+        [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
+        [$buffer findITerm Y] connect $memory_net
+        $pin connect $memory_net
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        puts "[$memory getName] clocked beside [$nearest getName]"
+    }
+}
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
+# nets of a clock below a net, through the buffers and inverters of its tree
+proc clock_leaves {net} {
+    set leaves [list $net]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} {
+            lappend leaves {*}[clock_leaves [[$inst findITerm Y] getNet]]
+        }
+    }
+    return $leaves
+}
+
+proc is_register {inst} {
+    regexp {^(SDFH|DFF|DLL|DHL)} [[$inst getMaster] getName]
+}
+
+# registers within a few cells downstream of a net
+proc loaded_registers {net depth} {
+    set found {}
+    if {$net eq "NULL" || $depth == 0} {
+        return {}
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[is_register $inst]} {
+            lappend found $inst
+            continue
+        }
+        if {[[$inst getMaster] isBlock]} continue
+        foreach output [$inst getITerms] {
+            if {[$output isOutputSignal]} {
+                lappend found {*}[loaded_registers [$output getNet] [expr {$depth - 1}]]
+            }
+        }
+    }
+    lsort -unique $found
+}
+
+# registers within a few cells upstream of a pin
+proc driving_registers {iterm depth} {
+    set found {}
+    set net [$iterm getNet]
+    if {$net eq "NULL" || $depth == 0} {
+        return {}
+    }
+    foreach other [$net getITerms] {
+        if {![$other isOutputSignal]} continue
+        set inst [$other getInst]
+        if {[is_register $inst]} {
+            lappend found $inst
+            continue
+        }
+        foreach input [$inst getITerms] {
+            if {[$input isInputSignal]} {
+                lappend found {*}[driving_registers $input [expr {$depth - 1}]]
+            }
+        }
+    }
+    lsort -unique $found
+}
+
+# Clock arrival at the registers of port paths on clk against the mean over its registers: the
+# port budgets count from that mean.
+proc report_port_registers {file limit} {
+    set arrivals {}
+    foreach pin [get_pins -hierarchical */CLK] {
+        if {![get_property $pin is_register_clock]} continue
+        if {"clk" ni [lmap clock [get_property $pin clocks] { get_name $clock }]} continue
+        set arrival [get_property $pin arrival_max_rise]
+        if {$arrival ne "" && $arrival ne "INF" && $arrival ne "-INF"} {
+            dict set arrivals [get_full_name $pin] $arrival
+        }
+    }
+    set values [dict values $arrivals]
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    set channel [open $file w]
+    puts $channel [format "registers %d, clock arrival mean %.1f, least %.1f, most %.1f" [llength $values] \
+        $mean [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+    set worst 0.0
+    set far 0
+    foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
+        set name [get_full_name $port]
+        if {[string match scan_* $name]} continue
+        set bterm [[ord::get_db_block] findBTerm $name]
+        if {[$bterm getIoType] eq "INPUT"} {
+            set registers [loaded_registers [$bterm getNet] 3]
+        } else {
+            set registers {}
+            foreach iterm [[$bterm getNet] getITerms] {
+                if {![$iterm isOutputSignal]} continue
+                set driver [$iterm getInst]
+                if {[is_register $driver]} {
+                    lappend registers $driver
+                    continue
+                }
+                foreach input [$driver getITerms] {
+                    if {[$input isInputSignal]} {
+                        lappend registers {*}[driving_registers $input 3]
+                    }
+                }
+            }
+        }
+        foreach pin [lmap register $registers { string cat [$register getName] /CLK }] {
+            if {![dict exists $arrivals $pin]} continue
+            set offset [expr {[dict get $arrivals $pin] - $mean}]
+            set worst [expr {max($worst, abs($offset))}]
+            if {abs($offset) > $limit} {
+                incr far
+                puts $channel [format "%-24s %-60s %+7.1f" $name $pin $offset]
+            }
+        }
+    }
+    puts $channel [format "port registers off the mean by more than %.0f: %d, worst %.1f" $limit $far $worst]
+    close $channel
+    return $worst
+}
+
+# worst slacks and the worst paths of the session's corners
+proc report_timing_summary {file} {
+    set wns [sta::worst_slack_cmd max]
+    set tns [sta::total_negative_slack_cmd max]
+    set hold [sta::worst_slack_cmd min]
+    set channel [open $file w]
+    puts $channel [format "setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" [expr {$wns * 1e12}] \
+        [expr {$tns * 1e12}] [expr {$hold * 1e12}]]
+    close $channel
+    report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1 >> $file
+    report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 >> $file
+    report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
+    puts [format "setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" [expr {$wns * 1e12}] \
+        [expr {$tns * 1e12}] [expr {$hold * 1e12}]]
+}
+
+# The kit's delay cells are barred with every other xp cell, but they pad hold paths in far
+# fewer cells than buffers do.
+proc free_hold_cells {} {
+    unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+}
+
+# Detailed routing is started only from a global route whose timing is nearly met.
+proc check_routed_timing {floor} {
+    set wns [expr {[sta::worst_slack_cmd max] * 1e12}]
+    set hold [expr {[sta::worst_slack_cmd min] * 1e12}]
+    if {$wns < $floor || $hold < $floor} {
+        error [format "timing after global routing is %.1f ps setup, %.1f ps hold, below %.0f ps" $wns $hold $floor]
+    }
+}
+
+# antennas, fill and supplies after detailed routing
+proc finish_routing {reports} {
+    set violations [check_antennas -report_file $reports/antennas.rpt]
+    if {$violations} {
+        repair_antennas
+        detailed_route -output_drc $reports/route_drc.rpt
+        set violations [check_antennas -report_file $reports/antennas.rpt]
+    }
+    filler_placement $::fill_cells
+    global_connect
+    check_supplies
+    set channel [open $reports/route_summary.txt w]
+    puts $channel "antenna violations $violations"
     close $channel
 }

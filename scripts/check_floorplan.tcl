@@ -112,7 +112,7 @@ if {$level eq "attn_slice"} {
         }
     }
 
-    # the value row against the north edge, the key row right under it
+    # the value row against the north edge, the key row under it with the planned gap
     set rows_complete [expr {[llength [lindex $rows 0]] == 4 && [llength [lindex $rows 1]] == 4}]
     if {$rows_complete} {
         set value_box [[lindex $rows 0 0] getBBox]
@@ -120,8 +120,9 @@ if {$level eq "attn_slice"} {
         if {[um [expr {[$core yMax] - [$value_box yMax]}]] > 0.3} {
             fault "the value row does not reach the north edge of the core"
         }
-        if {[$key_box yMax] != [$value_box yMin]} {
-            fault "the key row does not stand right under the value row"
+        set gap [um [expr {[$value_box yMin] - [$key_box yMax]}]]
+        if {$gap < 0 || $gap > $macro_row_gap + 0.1} {
+            fault [format "the key row stands %.2f um under the value row, not %.2f" $gap $macro_row_gap]
         }
     }
 } else {

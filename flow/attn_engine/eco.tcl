@@ -4,7 +4,7 @@
 source [file join [file dirname [info script]] .. common.tcl]
 source $flow_dir/attn_engine/setup.tcl
 
-read_libraries [list $block_dir/attn_slice.lef] [list $block_dir/attn_slice.lib]
+read_libraries [list $block_dir/attn_slice.lef] [list $block_dir/attn_slice_%s.lib]
 read_db $level_dir/route.odb
 set ::clock_tree_built 1
 read_constraints $sdc func

@@ -4,7 +4,7 @@ source [file join [file dirname [info script]] .. common.tcl]
 source $flow_dir/attn_engine/setup.tcl
 source $flow_dir/scan_swap.tcl
 
-read_libraries [list $block_dir/attn_slice.lef] [list $block_dir/attn_slice.lib]
+read_libraries [list $block_dir/attn_slice.lef] [list $block_dir/attn_slice_%s.lib]
 read_verilog $level_dir/synth.v
 link_design $design
 read_constraints $sdc func

@@ -24,8 +24,10 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# slices: their M6 pins meet the M7 straps that cross them
-define_pdn_grid -name slices -voltage_domains CORE -macro -cells attn_slice
+# slices: their M6 pins meet the M7 straps that cross them. The halo stops the top's own M5 and
+# M6 straps short of the slices' edges, where they would break spacing to the slices' M6.
+define_pdn_grid -name slices -voltage_domains CORE -macro -cells attn_slice \
+    -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # memories: M5 straps of their own, clear of the macro edges, take the M4 rails up to M6

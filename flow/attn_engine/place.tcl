@@ -1,16 +1,27 @@
-# attn_engine placement: global placement, electrical repair and legal places
+# attn_engine placement: global placement, scan chains, electrical repair and legal places
 
 source [file join [file dirname [info script]] .. common.tcl]
 source $flow_dir/attn_engine/setup.tcl
+source $flow_dir/scan_swap.tcl
+source $flow_dir/scan_stitch.tcl
 
-read_libraries [list $block_dir/attn_slice.lef] [list $block_dir/attn_slice.lib]
+read_libraries [list $block_dir/attn_slice.lef] [list $block_dir/attn_slice_%s.lib]
 read_db $level_dir/floorplan.odb
-read_constraints $sdc func
+read_constraints $sdc flow
 set_wire_values
 set_dont_use $env(DONT_USE)
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# the scan_en tree follows a first placement of the cells
+global_placement -density $place_density
+scan_enable_tree scan_en $scan_enable_leaf $scan_enable_branch $scan_enable_leaf_cell $scan_enable_branch_cell
+global_connect
+
 global_placement -timing_driven -density $place_density
+
+# scan chains in placement order
+source $flow_dir/attn_engine/scan.tcl
+
 estimate_parasitics -placement
 repair_design
 repair_timing -setup
@@ -21,9 +32,11 @@ detailed_placement
 estimate_parasitics -placement
 repair_timing -setup
 detailed_placement
+scan_guard_hops $scan_hop_guard
+detailed_placement
 check_placement -verbose
 
-check_constrained $unstitched_outputs
+check_constrained
 check_supplies
 file mkdir $level_dir/reports
 report_cells $level_dir/reports/place_cells.txt

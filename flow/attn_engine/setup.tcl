@@ -37,17 +37,42 @@ set pin_layers_horizontal {M4}
 # power grid: straps on M7 to M9, one bump for each rail every 50 um
 set bump_pitch 50.0
 
-# routing: signals up to M7, M8 and M9 for power only
+# routing: signals up to M7, M8 and M9 for power only; detailed routing starts only from a global
+# route within 20 ps of met timing, and the rows are filled after it
 set signal_layers M2-M7
 set clock_layers M4-M7
+set routing_slack_floor -20
+set fill_cells {}
+foreach vt {L R SL} {
+    lappend fill_cells FILLERxp5_ASAP7_75t_$vt FILLER_ASAP7_75t_$vt
+}
+set physical_cells [concat TAPCELL_ASAP7_75t_R $fill_cells]
 
 # clock tree: 40 ps of skew for the top's own tree, beside the slice's 60 ps
 set clock_skew_target 40
+set clock_root_cell BUFx12f_ASAP7_75t_SL
+set clock_cells {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set port_register_spread 30
+
+# repair after the tree
+set setup_margin 10
+set hold_margin 10
 
 # placement
 set place_density 0.55
 
-# scan: the chains are stitched after a first placement, and their outputs are tied low until then
-set unstitched_outputs {scan_out*}
+# scan: the chains are stitched after global placement. The latch into a slice stands 2 um from
+# its pin, and every chain keeps at least 16 clk flops of the top.
 set scan_clocks {clk ring_clk}
 set scan_keep {}
+set scan_chain_count 40
+set scan_band 2.16
+set scan_hop_limit 15.0
+set scan_hop_guard 20.0
+set scan_latch_offset 2.0
+set scan_core_least 16
+set scan_output_cell BUFx2_ASAP7_75t_R
+set scan_enable_leaf 24
+set scan_enable_branch 12
+set scan_enable_leaf_cell BUFx4_ASAP7_75t_R
+set scan_enable_branch_cell BUFx8_ASAP7_75t_R

@@ -58,8 +58,9 @@ foreach row $macro_rows {
         set row_bottom [ord::dbu_to_microns [$placed yMin]]
     }
 
-    # The next row starts from where the snapped macro landed.
-    set row_y [expr {$row_bottom - $macro_height}]
+    # The next row starts from where the snapped macro landed, a gap lower: the router needs it
+    # to reach the pins at the top of the lower row.
+    set row_y [expr {$row_bottom - $macro_row_gap - $macro_height}]
 }
 check_macros
 

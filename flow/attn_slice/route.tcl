@@ -1,27 +1,27 @@
-# attn_slice routing; written ahead of its first run
+# attn_slice detailed routing, antennas and fill
 
 source [file join [file dirname [info script]] .. common.tcl]
 source $flow_dir/attn_slice/setup.tcl
 
-read_libraries 
-read_db $level_dir/cts.odb
+read_libraries {} {} {ss ff}
+read_db $level_dir/groute.odb
 set ::clock_tree_built 1
-read_constraints $sdc func
+read_constraints $sdc flow
+set_propagated_clock [all_clocks]
 set_wire_values
 set_dont_use $env(DONT_USE)
-
+free_hold_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
-global_route -congestion_report_file $level_dir/reports/congestion.rpt
-estimate_parasitics -global_routing
-repair_timing -setup
-detailed_placement
-global_route -start_incremental
-global_route -end_incremental
 
+file mkdir $level_dir/reports
 detailed_route -output_drc $level_dir/reports/route_drc.rpt
-filler_placement {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx10_ASAP7_75t_R}
-global_connect
-check_supplies
+
+# repair on extracted wires: hold at the fast corner moves by a few ps from the global route's estimate
+repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
+    -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules] \
+    -route_args [list -output_drc $level_dir/reports/route_drc.rpt]
+report_timing_summary $level_dir/reports/route_timing.txt
+finish_routing $level_dir/reports
 
 write_db $level_dir/route.odb
 write_def $level_dir/route.def

@@ -21,6 +21,7 @@ set macro_rows {
     {u_key0 u_key1 u_key2 u_key3}
 }
 set macro_halo 2.0
+set macro_row_gap 1.08
 
 # taps
 set tap_cell TAPCELL_ASAP7_75t_R
@@ -35,17 +36,41 @@ set pin_edge bottom
 # power grid
 set grid_pin_layer M6
 
-# routing
+# routing: detailed routing starts only from a global route within 20 ps of met timing, and the
+# rows are filled after it
+set routing_slack_floor -20
+set fill_cells {}
+foreach vt {L R SL} {
+    lappend fill_cells FILLERxp5_ASAP7_75t_$vt FILLER_ASAP7_75t_$vt
+}
+set physical_cells [concat TAPCELL_ASAP7_75t_R $fill_cells]
 set signal_layers M2-M6
 set clock_layers M4-M6
 
 # clock tree: 60 ps of the engine's 100 ps of skew stay inside the slice
 set clock_skew_target 60
+set clock_root_cell BUFx12f_ASAP7_75t_SL
+set clock_cells {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set port_register_spread 30
+
+# repair after the tree: the hold margin covers what flat timing adds inside a block
+set setup_margin 10
+set hold_margin 10
 
 # placement
 set place_density 0.62
 
-# scan: the chains are stitched after a first placement, and their outputs are tied low until then
-set unstitched_outputs {scan_out*}
+# scan: the chains are stitched after global placement, and their outputs are tied low until then.
+# The stitcher puts a latch at hops over 15 um, since repair and legalizing still move the flops,
+# and each later stage puts one where a hop has grown past 20 um.
 set scan_clocks {clk}
 set scan_keep {}
+set scan_chain_count 10
+set scan_band 2.16
+set scan_hop_limit 15.0
+set scan_hop_guard 20.0
+set scan_enable_leaf 24
+set scan_enable_branch 12
+set scan_enable_leaf_cell BUFx4_ASAP7_75t_R
+set scan_enable_branch_cell BUFx8_ASAP7_75t_R
+set scan_output_cell BUFx2_ASAP7_75t_R

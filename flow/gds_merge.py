@@ -1,0 +1,76 @@
+"""GDS of a routed level: its DEF, with the kit's cell layouts and any hardened block's GDS."""
+
+import argparse
+import os
+import sys
+
+import klayout.db as db
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--tech", required=True, help="the kit's KLayout technology file")
+    parser.add_argument("--lefs", nargs="+", required=True)
+    parser.add_argument("--gds", nargs="+", required=True, help="cell layouts")
+    parser.add_argument("--blocks", nargs="*", default=[], help="GDS of hardened blocks")
+    parser.add_argument("--abstracts", nargs="*", default=[],
+                        help="LEF files of macros that have no layout; their LEF view is drawn")
+    args = parser.parse_args()
+
+    # layer map and DEF options of the kit, with our own LEF list
+    technology = db.Technology()
+    technology.load(args.tech)
+    options = technology.load_layout_options
+    config = options.lefdef_config
+    config.lef_files = [os.path.abspath(path) for path in args.lefs]
+    config.read_lef_with_def = False
+    libraries = []
+    for path in args.gds:
+        library = db.Layout()
+        library.read(path)
+        libraries.append(library)
+    config.macro_layouts = libraries
+
+    layout = db.Layout()
+    layout.read(args.def_file, options)
+    top = layout.top_cell()
+
+    # A block's layout replaces its LEF view, cell for cell by name.
+    if args.blocks:
+        block_options = db.LoadLayoutOptions()
+        block_options.cell_conflict_resolution = db.LoadLayoutOptions.CellConflictResolution.OverwriteCell
+        for path in args.blocks:
+            layout.read(path, block_options)
+
+    # The kit's memory has no layout: its pins and obstructions are drawn from its LEF.
+    for path in args.abstracts:
+        abstract_options = technology.load_layout_options
+        abstract_options.lefdef_config.macro_resolution_mode = 1
+        abstract_options.lefdef_config.produce_obstructions = True
+        abstract = db.Layout()
+        abstract.read(path, abstract_options)
+        for cell in abstract.each_cell():
+            target = layout.cell(cell.name)
+            if target is not None and target.is_empty():
+                target.copy_tree(cell)
+
+    # Every cell under the top must now have a layout.
+    empty = []
+    for index in top.called_cells():
+        cell = layout.cell(index)
+        if cell.is_empty():
+            empty.append(cell.name)
+    if empty:
+        sys.exit("cells without a layout: " + ", ".join(sorted(empty)[:20]))
+
+    for index in list(layout.each_top_cell()):
+        if index != top.cell_index():
+            layout.delete_cell_rec(index)
+    layout.write(args.out)
+    print(f"wrote {args.out}: {top.name}, {len(list(top.each_child_cell()))} cell masters")
+
+
+if __name__ == "__main__":
+    main()
