@@ -53,7 +53,7 @@ covers it. Bench runs are named by their ``+test`` argument.
      - E5M2 infinity in dO or E4M3 NaN decoded as numbers hide overflow.
      - medium
      - Lanes decode NaN and infinity into flags that travel with the sums.
-     - ``special`` (NaN and infinity in Q, K, V and dO)
+     - ``special`` (NaN and infinity in Q, K and V, and at every dO element)
    * - R7
      - A credit counter reset to D after a core reset alone lets the engine
        send 2D beats; reset to 0 with an idle link it never gets credits.
@@ -87,7 +87,8 @@ covers it. Bench runs are named by their ``+test`` argument.
      - high
      - New registered output me_open; the matrix engine returns credits only
        after sampling it high.
-     - ``resets`` (partner released before and after the core)
+     - ``resets`` (partner released before and after the core, and credits
+       sent before it sees me_open high)
    * - X2
      - After a BIST the request bit is still set, and a core reset alone
        makes the synchronizer see 0 then 1, a rising edge, and BIST restarts.
@@ -99,4 +100,5 @@ covers it. Bench runs are named by their ``+test`` argument.
        power-up, and a release synchronizer loses the first TCK edges.
      - medium
      - TAP state, instruction and request reset asynchronously by tap_trst_n.
-     - ``bist`` (TAP reset with TCK stopped, then IDCODE at once)
+     - ``bist`` (TAP reset with TCK stopped, then IDCODE at once and the
+       request cleared)

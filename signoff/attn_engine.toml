@@ -15,7 +15,7 @@ model = ["tb/fakeram_256x128.sv"]
 name = "attn_slice"
 lef = "build/attn_slice/attn_slice.lef"
 gds = "build/attn_slice/final.gds"
-lib = { slow = "build/attn_slice/attn_slice_SS.lib", typical = "build/attn_slice/attn_slice_TT.lib", fast = "build/attn_slice/attn_slice_FF.lib" }
+lib = { slow = "build/attn_slice/attn_slice_ss.lib", typical = "build/attn_slice/attn_slice_tt.lib", fast = "build/attn_slice/attn_slice_ff.lib" }
 
 # modes, one constraint file chosen by SIGNOFF_MODE
 [[mode]]

@@ -56,16 +56,16 @@ class attn_bench;
         open_checked = 1'b0;
       end else begin
         reset_seen = 1'b0;
+        // edge n is the n-th rising clk edge with rst_n high
         if (!open_checked && release_cycle >= 0) begin
-          if (pins.me_open === 1'b1) begin
+          if (cycle - release_cycle < 3 && pins.me_open !== 1'b0) begin
+            error($sformatf("me_open high after edge %0d of the release, expected from edge 3", cycle - release_cycle));
+          end
+          if (cycle - release_cycle >= 3) begin
             open_checked = 1'b1;
-            note($sformatf("me_open rose %0d cycles after rst_n", cycle - release_cycle));
-            if (cycle - release_cycle > 4) begin
-              error($sformatf("me_open rose %0d cycles after rst_n, more than four", cycle - release_cycle));
+            if (pins.me_open !== 1'b1) begin
+              error("me_open still low after edge 3 of the release");
             end
-          end else if (cycle - release_cycle > 4) begin
-            error("me_open still low four cycles after rst_n");
-            open_checked = 1'b1;
           end
         end else if (open_checked && release_cycle >= 0 && pins.me_open !== 1'b1) begin
           error($sformatf("me_open is %b outside core reset", pins.me_open));
@@ -145,6 +145,17 @@ class attn_bench;
     end
   endtask
 
+  // random point of the next clk cycle, at least 15% of a period from every edge
+  task clear_of_edges();
+    int percent;
+    percent = int'($urandom_range(40, 15));
+    if ($urandom_range(1)) begin
+      percent = percent + 45;
+    end
+    @(posedge port.clk);
+    #(period * real'(percent) / 100.0);
+  endtask
+
   // random point inside the current clk cycle, clear of both edges
   task wait_fraction();
     int percent;
@@ -180,8 +191,7 @@ class attn_bench;
     wait_cycles(20);
     port.ring_rst_n = 1'b1;
     port.tap_trst_n = 1'b1;
-    tick();
-    #(period / 8.0);
+    clear_of_edges();
     port.rst_n = 1'b1;
     port.partner_rst_n = 1'b1;
     release_cycle = cycle;
@@ -200,7 +210,7 @@ class attn_bench;
     expected.delete();
     load.forget_recent(16);
     wait_cycles(hold);
-    #(period / 8.0);
+    clear_of_edges();
     port.rst_n = 1'b1;
     port.partner_rst_n = 1'b1;
     release_cycle = cycle;
@@ -208,8 +218,9 @@ class attn_bench;
 
   // core reset with a stale K beat held through it and a fresh one offered
   // from the release on; the partner may leave reset before (negative offset)
-  // or after the core
-  task core_reset_with_access(int partner_offset, int stale_key, int fresh_key);
+  // or after the core, and with early set it sends credits until it sees
+  // me_open high, which the engine must ignore
+  task core_reset_with_access(int partner_offset, int stale_key, int fresh_key, bit early = 1'b0);
     logic [511:0] stale;
     logic [511:0] fresh;
     stale = random_row(1'b0, 2, 8);
@@ -225,13 +236,14 @@ class attn_bench;
     wait_cycles(5);
     partner.rogue = 1'b0;
     wait_cycles(1);
+    partner.early = early;
     if (partner_offset < 0) begin
       #(period / 8.0);
       port.partner_rst_n = 1'b1;
       wait_cycles(-partner_offset);
     end
     load.offer(3'd0, 10'(fresh_key), fresh);
-    #(period / 8.0);
+    clear_of_edges();
     port.rst_n = 1'b1;
     release_cycle = cycle;
     if (partner_offset >= 0) begin
@@ -246,16 +258,25 @@ class attn_bench;
       join_none
     end
     load.take_offer(3'd0, 10'(fresh_key), fresh);
+    wait_cycles(4);
+    partner.early = 1'b0;
   endtask
 
+  // Reads wait in the ring host across the release, so that packets are
+  // offered at the first edges after it.
   task ring_reset(int hold = 4);
+    int id;
     ring.tick();
     #(RING_PERIOD * real'($urandom_range(90, 10)) / 100.0);
     port.ring_rst_n = 1'b0;
     repeat (hold) begin
       ring.tick();
     end
-    #(RING_PERIOD / 8.0);
+    for (int i = 0; i < 6; i++) begin
+      id = ring.post(ring.packet(2'd2, 0, (i % 2) ? 8'h01 : 8'h10 + int'($urandom_range(15)), 32'd0));
+    end
+    @(posedge port.ring_clk);
+    #(RING_PERIOD * real'($urandom_range(85, 15)) / 100.0);
     port.ring_rst_n = 1'b1;
   endtask
 

@@ -1,26 +1,43 @@
-// Stuck bit that the memory model applies to one macro
+// Stuck bits that the memory model applies, at most one per macro
 package attn_fault_pkg;
 
+  typedef struct {
+    string instance_pattern;
+    int bit_index;
+    bit stuck_value;
+  } fault_t;
+
   bit enable = 1'b0;
-  string instance_pattern = "";
-  int bit_index = 0;
-  bit stuck_value = 1'b0;
+  fault_t faults[$];
   bit hits[string];
 
-  // whether the pattern occurs in an instance path
-  function automatic bit selects(string path);
+  // whether a pattern occurs in an instance path
+  function automatic bit contains(string path, string pattern);
     int length;
-    length = instance_pattern.len();
-    if (!enable || length == 0) begin
+    length = pattern.len();
+    if (length == 0) begin
       return 1'b0;
     end
     for (int i = 0; i + length <= path.len(); i++) begin
-      if (path.substr(i, i + length - 1) == instance_pattern) begin
-        hits[path] = 1'b1;
+      if (path.substr(i, i + length - 1) == pattern) begin
         return 1'b1;
       end
     end
     return 1'b0;
+  endfunction
+
+  // the fault of this instance, if any
+  function automatic int select_fault(string path);
+    if (!enable) begin
+      return -1;
+    end
+    foreach (faults[i]) begin
+      if (contains(path, faults[i].instance_pattern)) begin
+        hits[path] = 1'b1;
+        return i;
+      end
+    end
+    return -1;
   endfunction
 
 endpackage

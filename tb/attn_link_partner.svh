@@ -7,12 +7,14 @@ class attn_link_partner;
   virtual attn_port_if port;
   realtime period;
 
-  // test controls; rogue credits are sent while the partner is in reset
+  // test controls; rogue credits are sent while the partner is in reset, and
+  // early ones after its reset until it has seen me_open high
   bit withhold;
   int return_percent = 100;
   int drain_percent = 100;
   bit checking;
   bit rogue;
+  bit early;
 
   int fifo_count;
   int credits_owed;
@@ -83,7 +85,9 @@ class attn_link_partner;
       opened = 1'b1;
       credits_free = DEPTH - fifo_count;
     end
-    if (opened && credits_free > 0 && !withhold && $urandom_range(99) < return_percent) begin
+    if (!opened) begin
+      port.me_credit = early;
+    end else if (credits_free > 0 && !withhold && $urandom_range(99) < return_percent) begin
       port.me_credit = 1'b1;
       credits_free--;
       credits_owed++;

@@ -2,7 +2,7 @@
 class attn_ring_host;
 
   localparam int LATENCY = 2;
-  localparam int SETTLE = 3;
+  localparam int FIRST_TAKEN_EDGE = 3;
   localparam logic [31:0] ID_VALUE = 32'h4154_0001;
   localparam realtime RING_PERIOD = 4.0;
 
@@ -12,6 +12,8 @@ class attn_ring_host;
     logic [47:0] want;
     logic [47:0] mask;
     bit optional;
+    bit doomed;
+    int edge_number;
     int id;
   } slot_t;
 
@@ -26,7 +28,7 @@ class attn_ring_host;
   logic [47:0] results[int];
   bit lost[int];
   int next_id;
-  int settle_left;
+  int high_edges;
   bit was_in_reset;
 
   function new(virtual attn_port_if port);
@@ -159,7 +161,18 @@ class attn_ring_host;
     end
   endtask
 
+  // rising ring_clk edges since ring_rst_n was last low
+  task count_edges();
+    forever begin
+      @(posedge port.ring_clk or negedge port.ring_rst_n);
+      high_edges = (port.ring_rst_n === 1'b1 && port.ring_clk === 1'b1) ? high_edges + 1 : 0;
+    end
+  endtask
+
   task run();
+    fork
+      count_edges();
+    join_none
     forever begin
       tick();
       step();
@@ -173,21 +186,30 @@ class attn_ring_host;
 
     ring_cycle++;
     in_reset = (port.ring_rst_n !== 1'b1);
-    if (in_reset) begin
-      if (!was_in_reset) begin
-        reset_registers();
-        foreach (line[i]) begin
-          line[i].optional = 1'b1;
-        end
+    if (in_reset && !was_in_reset) begin
+      reset_registers();
+      foreach (line[i]) begin
+        line[i].optional = 1'b1;
       end
-      settle_left = SETTLE;
     end
 
     // leaving the node
     if (line.size() >= LATENCY) begin
       slot_t old;
       old = line.pop_front();
-      if (in_reset && was_in_reset) begin
+      if (old.doomed) begin
+        if (pins.ring_out_valid !== 1'b0) begin
+          if (old.valid) begin
+            error($sformatf("ring packet %h offered at edge %0d after the ring reset was taken, expected from edge %0d",
+                            old.packet, old.edge_number, FIRST_TAKEN_EDGE));
+          end else begin
+            error("ring_out_valid high with no packet taken");
+          end
+        end
+        if (old.valid) begin
+          lost[old.id] = 1'b1;
+        end
+      end else if (in_reset && was_in_reset) begin
         if (pins.ring_out_valid !== 1'b0) begin
           error("ring_out_valid high in ring reset");
         end
@@ -217,18 +239,24 @@ class attn_ring_host;
       end
     end
 
-    // entering the node
+    // entering the node, sampled at the next edge; a packet offered in ring
+    // reset or at the first two edges after its release is lost
+    slot.doomed = in_reset || high_edges + 1 < FIRST_TAKEN_EDGE;
+    slot.edge_number = in_reset ? 0 : high_edges + 1;
+    slot.optional = 1'b0;
     if (waiting.size() > 0) begin
-      slot = waiting.pop_front();
-      predict(slot);
+      slot_t next;
+      next = waiting.pop_front();
+      slot.valid = next.valid;
+      slot.packet = next.packet;
+      slot.id = next.id;
+      if (!slot.doomed) begin
+        predict(slot);
+      end
     end else begin
       slot.valid = 1'b0;
       slot.packet = '0;
       slot.id = -1;
-    end
-    slot.optional = in_reset || settle_left > 0;
-    if (!in_reset && settle_left > 0) begin
-      settle_left--;
     end
     port.ring_in_valid = slot.valid;
     port.ring_in_data = slot.valid ? slot.packet : 48'(ring_cycle * 48'h9E37_79B9);

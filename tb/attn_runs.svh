@@ -197,6 +197,17 @@
     run_pass(256, 4, 1'b0, 1);
     run_pass(64, 2, 1'b1, 0);
 
+    // core reset in a backward pass, with a pass command in the first cycle
+    // that takes one
+    load.send_pass(256, 8, 1'b1, 1);
+    wait_cycles(900);
+    core_reset(3);
+    run_pass(256, 2, 1'b0, 0);
+    load.send_pass(128, 8, 1'b0, 1);
+    wait_cycles(500);
+    core_reset(2);
+    run_pass(128, 2, 1'b1, 0);
+
     // core reset in the middle of a load stream
     fork
       load_keys(0, 128);
@@ -208,8 +219,9 @@
     load_keys(0, 128);
     run_pass(128, 2, 1'b0, 1);
 
-    // partner leaves reset before and after the core
-    core_reset_with_access(-5, 50, 51);
+    // partner leaves reset before and after the core, and before the core it
+    // sends credits that must be ignored
+    core_reset_with_access(-5, 50, 51, 1'b1);
     full_credit_check();
     run_pass(256, 2, 1'b1, 1);
     core_reset_with_access(7, 52, 53);
@@ -284,7 +296,8 @@
   // ---------------------------------------------------------------------------
   // BIST through the TAP
 
-  localparam logic [35:0] SLICE1_V1 = 36'd1 << 13;
+  // stuck bits in slice 0 K2, slice 1 V1 and the top's dO1
+  localparam logic [35:0] FAULT_MAP = (36'd1 << 2) | (36'd1 << 13) | (36'd1 << 35);
 
   task expect_status(input string when, input bit busy, input bit done, input bit passed, input logic [35:0] map);
     logic [38:0] status;
@@ -321,10 +334,14 @@
     forget_memories();
   endtask
 
-  // the stuck bit must have reached exactly one memory
+  function void add_fault(string instance_pattern);
+    attn_fault_pkg::faults.push_back('{instance_pattern, int'($urandom_range(127)), 1'($urandom_range(1))});
+  endfunction
+
+  // each stuck bit must have reached exactly one memory
   function void check_fault_hits();
-    if (attn_fault_pkg::hits.size() != 1) begin
-      error($sformatf("stuck bit for '%s' reached %0d memories, expected exactly one", attn_fault_pkg::instance_pattern, attn_fault_pkg::hits.size()));
+    if (attn_fault_pkg::hits.size() != attn_fault_pkg::faults.size()) begin
+      error($sformatf("%0d stuck bits reached %0d memories", attn_fault_pkg::faults.size(), attn_fault_pkg::hits.size()));
       foreach (attn_fault_pkg::hits[path]) begin
         error($sformatf("stuck bit reached %s", path));
       end
@@ -347,7 +364,10 @@
     logic [63:0] data;
     logic [511:0] row;
     longint cycles;
+    longint clean_cycles;
+    longint ready_cycles;
     longint start;
+    logic level;
 
     // IDCODE after reset and by instruction, BYPASS for the rest
     tap.shift(1'b0, 32, 64'd0, data);
@@ -389,6 +409,7 @@
       end
     join
     $display("BIST: clean run ready again after %0d cycles", cycles);
+    clean_cycles = cycles;
     if (cycles < 2560) begin
       error($sformatf("BIST took %0d cycles, fewer than its 2,560 operations", cycles));
     end
@@ -404,39 +425,79 @@
     tap.set_request(1'b0);
     expect_ready_stays(200);
 
-    // stuck bit in slice 1, V1
-    attn_fault_pkg::instance_pattern = "u_slice1.u_kv_store.u_value1.";
-    attn_fault_pkg::bit_index = int'($urandom_range(127));
-    attn_fault_pkg::stuck_value = 1'($urandom_range(1));
+    // TAP reset with TCK stopped, timed to fall in the drain at the end of a
+    // test: the request clears and aborts the test, and IDCODE reads at once
+    tap.set_request(1'b1);
+    start = tap.update_dr_cycle;
+    tck_running = 1'b0;
+    while (cycle < start + clean_cycles - 14) begin
+      tick();
+    end
+    if (pins.ld_ready !== 1'b0) begin
+      error("bench: BIST not running before its drain");
+    end
+    fork
+      begin
+        while (pins.ld_ready !== 1'b1 && cycle - start < 20000) begin
+          tick();
+        end
+        ready_cycles = cycle - start;
+      end
+      begin
+        wait_fraction();
+        port.tap_trst_n = 1'b0;
+        #(period * 12.0);
+        port.tap_trst_n = 1'b1;
+        tck_running = 1'b1;
+        tap.shift(1'b0, 32, 64'd0, data);
+      end
+    join
+    if (data[31:0] !== 32'h1A77_E001) begin
+      error($sformatf("IDCODE at once after a TAP reset with TCK stopped: expected 1a77e001, seen %h", data[31:0]));
+    end
+    // An abort in the drain releases the loads when a finished test would.
+    if (ready_cycles != clean_cycles) begin
+      error($sformatf("bench: TAP reset missed the drain, loads released after %0d cycles against %0d", ready_cycles, clean_cycles));
+    end
+    tap.take_request(level);
+    if (level !== 1'b0) begin
+      error("BIST request still set after a TAP reset");
+    end
+    forget_memories();
+    expect_status("after a TAP reset in the drain", 1'b0, 1'b0, 1'b0, '0);
+
+    // the next request starts a full test, with stuck bits in three macros
+    add_fault("u_slice0.u_kv_store.u_key2.");
+    add_fault("u_slice1.u_kv_store.u_value1.");
+    add_fault("u_qdo_store.u_gradient1.");
     attn_fault_pkg::enable = 1'b1;
     attn_fault_pkg::hits.delete();
     run_bist_once(cycles);
     attn_fault_pkg::enable = 1'b0;
     check_fault_hits();
-    expect_status("with a stuck bit in slice 1 V1", 1'b0, 1'b1, 1'b0, SLICE1_V1);
+    if (cycles > clean_cycles + 2 || cycles < clean_cycles - 2) begin
+      error($sformatf("BIST after an abort took %0d cycles, a clean one %0d", cycles, clean_cycles));
+    end
+    expect_status("with stuck bits in slice 0 K2, slice 1 V1 and dO1", 1'b0, 1'b1, 1'b0, FAULT_MAP);
 
-    // stuck bit in the top's dO1
-    attn_fault_pkg::instance_pattern = "u_qdo_store.u_gradient1.";
-    attn_fault_pkg::bit_index = int'($urandom_range(127));
-    attn_fault_pkg::stuck_value = 1'($urandom_range(1));
-    attn_fault_pkg::enable = 1'b1;
-    attn_fault_pkg::hits.delete();
-    tap.set_request(1'b0);
-    run_bist_once(cycles);
-    attn_fault_pkg::enable = 1'b0;
-    check_fault_hits();
-    expect_status("with a stuck bit in dO1", 1'b0, 1'b1, 1'b0, 36'd1 << 35);
-
-    // resets after a completed run, request still set: no restart
+    // resets after a completed run, request still set: no restart, and a
+    // load is taken in the first cycle after each
     load_keys(0, 64);
     load_rows(0, 2);
     wait_cycles(30);
-    core_reset();
-    wait_cycles(10);
+    core_reset_with_access(0, 60, 61);
     expect_ready_stays(3200);
     expect_status("after a core reset", 1'b0, 1'b0, 1'b0, '0);
     run_pass(64, 2, 1'b0, 0);
     tap_reset();
+    tick();
+    start = cycle;
+    row = random_row(1'b0, 2, 8);
+    load.offer(3'd0, 10'd62, row);
+    load.take_offer(3'd0, 10'd62, row);
+    if (load.last_accept_cycle != start + 1) begin
+      error($sformatf("load after a TAP reset taken %0d cycles on, expected at the next edge", load.last_accept_cycle - start));
+    end
     tap.reset_by_tms();
     expect_ready_stays(3200);
     run_pass(64, 2, 1'b1, 0);
@@ -464,6 +525,9 @@
     load.wait_idle(20000);
     if (cycle - last_beat_cycle < 2560) begin
       error($sformatf("BIST asked for during a pass ended %0d cycles after the pass, so it started before the pass ended", cycle - last_beat_cycle));
+    end
+    if (cycle - last_beat_cycle > clean_cycles + 4) begin
+      error($sformatf("BIST held behind a pass ended %0d cycles after the pass, later than a test from its request (%0d)", cycle - last_beat_cycle, clean_cycles));
     end
     forget_memories();
     expect_status("after a run held behind a pass", 1'b0, 1'b1, 1'b1, '0);
@@ -504,6 +568,9 @@
     // core reset aborts a running test, and the set request does not restart it
     tap.set_request(1'b1);
     wait_cycles(600);
+    if (pins.ld_ready !== 1'b0) begin
+      error("BIST asked for after a cancelled request did not start");
+    end
     core_reset();
     wait_cycles(10);
     expect_ready_stays(3200);
@@ -612,6 +679,58 @@
     load.send(3'd2, 10'd1, random_row(1'b0, 2, 8));
     load.send(3'd3, 10'd1, random_row(1'b1, 8, 22));
     run_pass(64, 2, 1'b1, 0);
+
+    // dO infinity at every element and either sign, two of one sign a row,
+    // over keys whose V has no zero but one, at element 11 of key 5
+    for (int k = 0; k < 8; k++) begin
+      row = random_row(1'b0, 0, 14);
+      for (int i = 0; i < 64; i++) begin
+        if (row[8 * i +: 7] == 7'd0) begin
+          row[8 * i +: 7] = 7'h38;
+        end
+      end
+      if (k == 5) begin
+        row[8 * 11 +: 8] = 8'h80;
+      end
+      load.send(3'd1, 10'(k), row);
+    end
+    for (int r = 0; r < 64; r++) begin
+      load.send(3'd2, 10'(r), random_row(1'b0, 2, 8));
+      row = random_row(1'b1, 8, 22);
+      row[8 * (r % 32) +: 8] = (r < 32) ? 8'h7C : 8'hFC;
+      row[8 * (r % 32 + 32) +: 8] = (r < 32) ? 8'h7C : 8'hFC;
+      load.send(3'd3, 10'(r), row);
+    end
+    run_pass(8, 64, 1'b1, 0);
+
+    // dO NaN at every element, then both infinities in one row
+    for (int r = 0; r < 64; r++) begin
+      row = random_row(1'b1, 8, 22);
+      if (r < 32) begin
+        row[8 * r +: 8] = {1'($urandom_range(1)), 5'd31, 2'($urandom_range(3, 1))};
+        row[8 * (r + 32) +: 8] = {1'($urandom_range(1)), 5'd31, 2'($urandom_range(3, 1))};
+      end else begin
+        row[8 * (r % 32) +: 8] = 8'h7C;
+        row[8 * ((r + 23) % 64) +: 8] = 8'hFC;
+      end
+      load.send(3'd3, 10'(r), row);
+    end
+    run_pass(8, 64, 1'b1, 0);
+
+    // Outputs from 2^18 to 2^19, whose 36-bit totals have bit 34 as their
+    // top bit: V from 256 to 448 in magnitude over 1,024 keys, each p at its
+    // largest (small scores and a bias of nearly 128).
+    for (int k = 0; k < 1024; k++) begin
+      load.send(3'd0, 10'(k), random_row(1'b0, 0, 3));
+    end
+    for (int k = 0; k < 1024; k++) begin
+      for (int i = 0; i < 64; i++) begin
+        row[8 * i +: 8] = {1'(i % 2), 4'hF, 3'($urandom_range(6))};
+      end
+      load.send(3'd1, 10'(k), row);
+    end
+    ring.write_scale(0);
+    run_pass(1024, 1, 1'b0, 1);
   endtask
 
   // ---------------------------------------------------------------------------

@@ -60,8 +60,21 @@ class attn_tap_host;
     endcase
   endfunction
 
+  // The request changes on the falling edge in Update-DR.
+  task watch_update();
+    forever begin
+      @(negedge port.tck);
+      if (port.tap_trst_n === 1'b1 && state == UPDATE_DR) begin
+        update_dr_cycle = cycle;
+      end
+    end
+  endtask
+
   // state tracker, and TDO low outside the shift states
   task monitor();
+    fork
+      watch_update();
+    join_none
     forever begin
       @(posedge port.tck or negedge port.tap_trst_n);
       if (port.tap_trst_n !== 1'b1) begin
@@ -69,9 +82,6 @@ class attn_tap_host;
       end else begin
         if (checking && state != SHIFT_DR && state != SHIFT_IR && pins.tap_tdo !== 1'b0) begin
           error($sformatf("tap_tdo is %b outside the shift states (state %s)", pins.tap_tdo, state.name()));
-        end
-        if (state == UPDATE_DR) begin
-          update_dr_cycle = cycle;
         end
         state = next_state(state, port.tap_tms);
       end
@@ -141,6 +151,14 @@ class attn_tap_host;
     logic [63:0] data;
     load_instruction(BIST_REQUEST);
     shift(1'b0, 1, 64'(level), data);
+  endtask
+
+  // the request level as captured, then cleared
+  task take_request(output logic level);
+    logic [63:0] data;
+    load_instruction(BIST_REQUEST);
+    shift(1'b0, 1, 64'd0, data);
+    level = data[0];
   endtask
 
   // [0] busy, [1] done, [2] pass, [38:3] map; shifted-in ones must change nothing

@@ -42,7 +42,9 @@ module attn_tb;
     #1.13;
     forever begin
       #(TCK_PERIOD / 2.0);
-      tck = ~tck;
+      if (tck_running || tck) begin
+        tck = ~tck;
+      end
     end
   end
 

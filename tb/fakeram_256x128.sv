@@ -1,6 +1,6 @@
 `timescale 1ns / 1ps
 
-// 256x128 single-port memory for simulation, with a stuck-bit hook on its read port
+// 256x128 single-port memory for simulation, with stuck-bit hooks on its read port
 module fakeram_256x128 (
   output logic [127:0] rd_out,
   input  logic [7:0]   addr_in,
@@ -26,9 +26,11 @@ module fakeram_256x128 (
   always @(posedge clk) begin
     if (ce_in === 1'b1) begin
       logic [127:0] word;
+      int fault;
       word = mem[addr_in];
-      if (attn_fault_pkg::selects(path)) begin
-        word[attn_fault_pkg::bit_index] = attn_fault_pkg::stuck_value;
+      fault = attn_fault_pkg::select_fault(path);
+      if (fault >= 0) begin
+        word[attn_fault_pkg::faults[fault].bit_index] = attn_fault_pkg::faults[fault].stuck_value;
       end
       rd_out <= word;
       if (we_in === 1'b1) begin
