@@ -26,6 +26,20 @@ package attn_fault_pkg;
     return 1'b0;
   endfunction
 
+  // A netlist flattens the slice's hierarchy into escaped names such as
+  // \u_kv_store.u_key2.u_sram.u_ram, so backslashes and spaces are dropped
+  // before matching. The memory model strips its own path once.
+  function automatic string plain_path(string path);
+    string plain;
+    plain = "";
+    for (int i = 0; i < path.len(); i++) begin
+      if (path[i] != "\\" && path[i] != " ") begin
+        plain = {plain, path.substr(i, i)};
+      end
+    end
+    return plain;
+  endfunction
+
   // the fault of this instance, if any
   function automatic int select_fault(string path);
     if (!enable) begin

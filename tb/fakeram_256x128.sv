@@ -14,7 +14,7 @@ module fakeram_256x128 (
   string path;
 
   initial begin
-    path = $sformatf("%m");
+    path = attn_fault_pkg::plain_path($sformatf("%m"));
     rd_out = '0;
     for (int i = 0; i < 256; i++) begin
       mem[i] = '0;
