@@ -3,6 +3,7 @@
 include tools/tools.mk
 include model/model.mk
 include tb/bench.mk
+include ci.mk
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
@@ -317,7 +318,8 @@ $(ENGINE)/reports/flat_timing.txt: $(FLAT_INPUTS) scripts/flat_timing.tcl
 	   for mode in $(MODES); do for corner in $(FINAL_CORNERS); do \
 	     cat $(@D)/flat_$${mode}_$$corner.wns 2>/dev/null || echo "$$mode $$corner did not run"; done; done; } > $@.new
 	@cat $@.new
-	@! grep -q "did not run\| -[0-9]" $@.new || { rm $@.new; echo "flat timing failed"; exit 1; }
+	@! grep -q "did not run" $@.new && ! ls $(@D)/flat_*.failed > /dev/null 2>&1 \
+	  || { rm $@.new; echo "flat timing failed"; exit 1; }
 	@mv $@.new $@
 
 $(ENGINE)/reports/flat_skew.txt: $(FLAT_INPUTS) scripts/check_skew.tcl

@@ -129,6 +129,13 @@ if {$mode eq "shift"} {
     set_input_delay {*}$ring -max 1600 [get_ports ring_rst_n]
     set_input_delay {*}$ring -min 0 [get_ports ring_rst_n]
     set async_resets [get_ports tap_trst_n]
+} elseif {$mode eq "flow"} {
+    # As in func, but ring_rst_n arrives at the mean clock arrival, as in shift, so that the
+    # repair covers its removal checks there. rst_n stays as in func: in scan mode it reaches
+    # ld_ready through the reset bypass, and its removal in shift has room.
+    set_input_delay -clock clk 0 [get_ports rst_n]
+    set_input_delay {*}$ring 0 [get_ports ring_rst_n]
+    set async_resets [get_ports {rst_n ring_rst_n tap_trst_n}]
 } else {
     set_input_delay -clock clk 0 [get_ports rst_n]
     set_input_delay -clock ring_clk 0 [get_ports ring_rst_n]
@@ -136,7 +143,11 @@ if {$mode eq "shift"} {
 }
 set_input_delay -clock tck 0 [get_ports tap_trst_n]
 set_max_delay 1000 -ignore_clock_latency -from $async_resets
-set_false_path -hold -from $async_resets
+if {$mode eq "flow"} {
+    set_false_path -hold -from [get_ports {rst_n tap_trst_n}]
+} else {
+    set_false_path -hold -from $async_resets
+}
 
 # clock crossings
 # clk, ring_clk and tck are asynchronous. Every crossing goes through a synchronizer or a
@@ -151,5 +162,12 @@ if {$mode ne "shift"} {
 }
 foreach {from to} $crossings {
     set_max_delay 1000 -ignore_clock_latency -from [get_clocks $from] -to [get_clocks $to]
-    set_false_path -hold -from [get_clocks $from] -to [get_clocks $to]
+}
+
+# The layout's own mode keeps hold between clk and ring_clk, which shift checks, so that its one
+# hold repair covers those paths too.
+foreach {from to} $crossings {
+    if {$mode ne "flow" || "tck" in [list $from $to]} {
+        set_false_path -hold -from [get_clocks $from] -to [get_clocks $to]
+    }
 }

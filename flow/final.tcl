@@ -19,5 +19,8 @@ extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $level_dir/final.spef
 
 file mkdir $level_dir/reports
-report_cells $level_dir/reports/final_cells.txt
 report_timing_summary $level_dir/reports/final_flow_timing.txt
+
+# Cells and utilization are counted without the fillers, which only this session loses.
+remove_fillers
+report_cells $level_dir/reports/final_cells.txt

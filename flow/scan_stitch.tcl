@@ -291,5 +291,6 @@ proc scan_guard_hops {limit} {
         $input connect [scan_output_net $latch]
         incr added
     }
+    global_connect
     puts "scan hops over $limit um: $added lockup latches added"
 }

@@ -33,7 +33,8 @@ figure                                  before      after
 ======================================  ==========  ==========
 lockup latches in the slice             66          27
 longest hop between flops               27.2 um     14.7 um
-placed WNS in the layout's mode         -247.0 ps   +6.7 ps
+path into scan_out[9], own mode         -247.0 ps   no latch
+placed func WNS                         +24.4 ps    +6.7 ps
 chain lengths                           1038-1039   1050-1051
 ======================================  ==========  ==========
 

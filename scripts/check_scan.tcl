@@ -109,7 +109,7 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
             set inst [$object getInst]
             set here [point_of $inst]
             set name [$inst getName]
-            set clock [clock_root [$inst findITerm CLK]]
+            set clock [expr {$kind eq "block" ? "" : [clock_root [$inst findITerm CLK]]}]
         }
         set hop [scan_distance $point $here]
 

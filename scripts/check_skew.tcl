@@ -19,6 +19,10 @@ foreach pin [get_pins -hierarchical */CLK] {
     set arrival [get_property $pin arrival_max_rise]
     foreach clock [get_property $pin clocks] {
         set name [get_name $clock]
+
+        # A register on the inverted clock (tap_tdo) rises half a period late: its latency counts
+        # from the falling edge.
+        set arrival [expr {fmod($arrival, [get_property $clock period] / 2.0)}]
         if {[regexp {^(u_slice\d+)/} [get_full_name $pin] -> slice]} {
             dict lappend arrivals "$slice $name" $arrival
         }

@@ -4,12 +4,12 @@ proc read_flat_engine {engine_dir slice_dir mode corner} {
     read_libraries {} {} [list $corner]
     read_verilog $slice_dir/final.v
     read_verilog $engine_dir/final.v
-    link_design attn_engine
+    link_design -hier attn_engine
     set ::clock_tree_built 1
     read_constraints $::root_dir/constraints/attn_engine.sdc $mode
     set_propagated_clock [all_clocks]
     read_spef $engine_dir/final.spef
-    foreach slice [get_cells u_slice*] {
-        read_spef -path [get_full_name $slice] $slice_dir/final.spef
+    foreach slice {u_slice0 u_slice1 u_slice2 u_slice3} {
+        read_spef -path $slice $slice_dir/final.spef
     }
 }

@@ -26,7 +26,12 @@ set channel [open $reports/$name.wns w]
 puts $channel $line
 close $channel
 puts $line
-if {$wns < 0 || $hold < 0} {
+
+# A latch that borrows time ends at zero slack, which the timer gives as a few attoseconds either
+# way, so slack counts from -0.01 ps.
+file delete $reports/$name.failed
+if {$wns < -0.01 || $hold < -0.01} {
+    close [open $reports/$name.failed w]
     puts "flat timing failed in $mode at $corner"
     exit 1
 }

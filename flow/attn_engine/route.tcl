@@ -22,15 +22,6 @@ repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
     -route_args [list -output_drc $level_dir/reports/route_drc.rpt]
 report_timing_summary $level_dir/reports/route_timing.txt
 
-# Shift times clk and ring_clk as one clock and the resets as the tester's inputs, so it checks
-# hold between the two clocks and removal from the reset pins, which the layout's own mode does
-# not. Hold is repaired once more against it.
-read_constraints $sdc shift
-set_propagated_clock [all_clocks]
-repair_routed_timing -hold_margin $hold_margin \
-    -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules] \
-    -route_args [list -output_drc $level_dir/reports/route_drc.rpt]
-report_timing_summary $level_dir/reports/route_shift_timing.txt
 finish_routing $level_dir/reports
 
 write_db $level_dir/route.odb

@@ -54,9 +54,10 @@ set clock_root_cell BUFx12f_ASAP7_75t_SL
 set clock_cells {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set port_register_spread 30
 
-# repair after the tree
+# repair after the tree: the top's own paths are timed alone, so they need less hold in hand than
+# the slice's, and each ps of it costs about a thousand delay cells on the scan paths
 set setup_margin 10
-set hold_margin 10
+set hold_margin 3
 
 # placement
 set place_density 0.55

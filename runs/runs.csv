@@ -1,0 +1,10 @@
+run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
+01_slice_scan,2026-12-21,attn_slice,place,6.7,0.0,1.3,,,6910.4,ten chains of 1038-1039 flops; 27 lockup latches; longest hop 14.7 um
+02_slice_cts,2026-12-21,attn_slice,cts,23.1,0.0,8.7,,,7403.7,memories back on their own clock; 3988 hold cells (4.1% of cell area)
+03_slice_route,2026-12-21,attn_slice,final,34.6,0.0,12.4,0,0,,key row 1.08 um under the value row; fillers of each Vt; repair on extracted wires
+04_slice_memory_clock,2026-12-21,attn_slice,final,33.2,0.0,11.8,0,0,,memory clock buffers; register skew 24.7 ps at SS
+05_engine_scan,2026-12-21,attn_engine,place,-0.0,0.0,-8.7,,,5161.1,40 chains of 1264-1265 flops; shift WNS +584.6 ps
+06_slice_output_slew,2026-12-21,attn_slice,final,42.0,0.0,11.9,0,0,,100 ps slew limit on slice outputs
+07_scan_hop_guard,2026-12-21,attn_slice,final,36.9,0.0,11.8,0,0,7462.2,no hop over 25 um after routing; hold cells 5.9% of cell area
+08_engine_route,2026-12-21,attn_engine,final,0.0,0.0,10.0,0,0,6723.6,slice grid halo; ring_rst_n removal and clk-ring hold kept in the layout's own mode; hold cells 14.8%
+09_engine_hold_cells,2026-12-21,attn_engine,final,0.0,0.0,3.6,0,0,6719.3,hold margin 3 ps; hold cells still 14.1% (8255 added at global route); open
