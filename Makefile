@@ -347,3 +347,8 @@ clean-slice:
 	rm -rf $(SLICE)
 clean-engine:
 	rm -rf $(ENGINE)
+
+# README picture: the placed engine, reduced
+doc/images/engine_placed.png: $(ENGINE)/place.def
+	$(MAKE) picture LEVEL=attn_engine STAGE=place
+	convert $(ENGINE)/reports/place.png -resize 900x $@
