@@ -1,0 +1,41 @@
+# Continuous integration: every step in order, stopping at the first that fails
+
+include tools/equivalence.mk
+
+CI_SIGNOFF = $(BUILD)/signoff-ci
+EARLY_SIGNOFF = $(BUILD)/signoff-early
+MUTANT_JOBS ?= 8
+
+CI_STEPS := tools-present model-test ci-function ci-flow equivalence-slice synth-engine early-slice early-engine
+
+.PHONY: ci ci-function early-slice early-engine
+
+ci:
+	@for step in $(CI_STEPS); do \
+	  start=$$(date +%s); \
+	  $(MAKE) --no-print-directory $$step || { echo "CI failed in $$step"; exit 1; }; \
+	  echo "CI step $$step passed in $$(( $$(date +%s) - start )) s"; \
+	done
+
+# A run cut short by --only or --early passes when it exits 0 with SIGNOFF PARTIAL and no
+# check has failed. Arguments: configuration, options, output folder.
+define signoff_partial
+	@mkdir -p $(dir $(3))
+	@echo "signoff run $(1) $(2)"
+	@signoff run $(1) $(2) --out $(3) > $(3).log 2>&1; status=$$?; \
+	grep -E "^(PASS|FAIL|N/A|OPEN) |^ +note: " $(3).log; tail -n 1 $(3).log; \
+	if [ $$status -ne 0 ] || ! tail -n 1 $(3).log | grep -q "^SIGNOFF PARTIAL" || grep -q "^FAIL" $(3).log; then \
+	  grep -A12 "^FAIL" $(3).log || tail -n 20 $(3).log; echo "signoff failed (exit $$status), log in $(3).log"; exit 1; fi
+endef
+
+# design, testbench and mutants of the engine, whose bench covers each slice where it stands
+ci-function:
+	$(call signoff_partial,signoff/attn_engine.toml,--only lock$(comma)design$(comma)bench$(comma)mutants -j $(MUTANT_JOBS),$(CI_SIGNOFF)/engine-function)
+	$(call signoff_partial,signoff/attn_slice.toml,--only lock$(comma)design,$(CI_SIGNOFF)/slice-function)
+
+# constraints and taps of each level before routing: the placed slice, the synthesized engine
+early-slice: place-slice-db
+	$(call signoff_partial,signoff/attn_slice.toml,--early $(SLICE)/place.def,$(EARLY_SIGNOFF)/attn_slice)
+
+early-engine: synth-engine
+	$(call signoff_partial,signoff/attn_engine.toml,--early $(ENGINE)/synth.v,$(EARLY_SIGNOFF)/attn_engine)
