@@ -4,7 +4,7 @@ Integration notes
 The engine is delivered as one hardened block, ``attn_engine``, which holds
 four copies of the hardened slice ``attn_slice``. The chip places 64 engines,
 one beside each matrix engine. This page lists what the chip needs to know
-beyond the ports, which are in :doc:`interface`.
+beyond the ports, which are in ``doc/interface.rst``.
 
 Hand-off views
 --------------
@@ -13,22 +13,22 @@ Hand-off views
 Nothing below is committed; the commit that built a set of views is named in
 the README with its figures.
 
-================================ ==============================================
-File                             Contents
-================================ ==============================================
-build/attn_engine/final.gds      engine layout, slices and memories merged
-build/attn_engine/final.v        engine netlist, slices as instances
-build/attn_engine/final.spef     engine parasitics
-build/attn_slice/final.gds       slice layout
-build/attn_slice/final.v         slice netlist
-build/attn_slice/final.spef      slice parasitics
-build/attn_slice/attn_slice.lef  slice abstract, pins on the south edge
+================================= ==============================================
+File                              Contents
+================================= ==============================================
+build/attn_engine/final.gds       engine layout, slices and memories merged
+build/attn_engine/final.v         engine netlist, slices as instances
+build/attn_engine/final.spef      engine parasitics
+build/attn_slice/final.gds        slice layout
+build/attn_slice/final.v          slice netlist
+build/attn_slice/final.spef       slice parasitics
+build/attn_slice/attn_slice.lef   slice abstract, pins on the south edge
 build/attn_slice/attn_slice_*.lib slice timing models, SS, TT and FF, each
-                                 written in its own session
-build/<level>/chains.txt         scan chain order of each level
-constraints/attn_engine.sdc      engine constraints, mode chosen by SIGNOFF_MODE
-constraints/attn_slice.sdc       slice constraints
-================================ ==============================================
+                                  written in its own session
+build/<level>/chains.txt          scan chain order of each level
+constraints/attn_engine.sdc       engine constraints, mode chosen by SIGNOFF_MODE
+constraints/attn_slice.sdc        slice constraints
+================================= ==============================================
 
 The memories are the kit's ``fakeram_256x128``, whose Liberty is typical only.
 Every figure that depends on them (memory timing at SS and FF, memory power) is
@@ -71,7 +71,7 @@ flops in order, with its lockup latches, which do not invert. The TAP's flops an
 BIST is run through the TAP: load instruction 0100 and shift a 1 into the
 request register, wait for 2,600 cycles of ``clk``, then load 0101 and shift out
 the 39-bit status. The failure map names the failing memories (bit order in
-:doc:`interface`).
+``doc/interface.rst``).
 
 Floorplan and power
 -------------------

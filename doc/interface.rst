@@ -6,7 +6,7 @@ fills its memories and starts passes, the link that carries results to the
 matrix engine, the register ring, the TAP, and the scan pins. This page gives
 what each port does, cycle by cycle where it matters, and what happens when two
 requests meet on one resource. The arithmetic of the results is in the
-specification (:doc:`spec`).
+specification (``doc/spec.rst``).
 
 Engine ports
 ------------
@@ -250,39 +250,39 @@ The slice is hardened once and placed four times. All its signal pins are on
 its south edge, and every input and output passes through a register next to
 its pin.
 
-============= === ===== ========================================================
-Port          Dir Width Function
-============= === ===== ========================================================
-clk           in  1     core clock
-rst           in  1     synchronous reset, active high, registered at the top
-rb_load       in  1     load write for this slice
-rb_store      in  1     0 K store, 1 V store
-rb_addr       in  8     slice address (key div 4)
-rb_data       in  512   load row, or during a pass the query or dO group in
-                        the low 128 bits
-rb_slot       in  1     slot strobe
-rb_key_valid  in  1     with rb_slot: this slice holds a key in the slot
-rb_row_end    in  1     with rb_slot: last slot of the row
-cfg_backward  in  1     pass mode, static during a pass
-cfg_scale     in  5     score scale exponent, static during a pass
-cfg_bias      in  16    bias, static during a pass
-ps_valid      out 1     partial bus: sums 0 to 63 in 64 cycles
-ps_sum        out 34    running sum, two's complement, LSB 2^-16
-ps_nan        out 1     NaN flag of that sum
-sg_valid      out 1     one score gradient per backward slot
-sg_data       out 16    dS in BF16, zero for an empty slot
-bist_mode     in  1     collars selected
-bist_valid    in  1     BIST operation
-bist_write    in  1     write (1) or read and compare (0)
-bist_addr     in  8     macro address
-bist_background in 1    written and expected data are all this bit
-bist_clear    in  1     clear the fail bits
-bist_fail     out 8     sticky fail bits, [3:0] K0 to K3, [7:4] V0 to V3
-scan_mode     in  1     test mode
-scan_en       in  1     scan shift enable
-scan_in       in  10    chain inputs
-scan_out      out 10    chain outputs
-============= === ===== ========================================================
+=============== === ===== ========================================================
+Port            Dir Width Function
+=============== === ===== ========================================================
+clk             in  1     core clock
+rst             in  1     synchronous reset, active high, registered at the top
+rb_load         in  1     load write for this slice
+rb_store        in  1     0 K store, 1 V store
+rb_addr         in  8     slice address (key div 4)
+rb_data         in  512   load row, or during a pass the query or dO group in
+                          the low 128 bits
+rb_slot         in  1     slot strobe
+rb_key_valid    in  1     with rb_slot: this slice holds a key in the slot
+rb_row_end      in  1     with rb_slot: last slot of the row
+cfg_backward    in  1     pass mode, static during a pass
+cfg_scale       in  5     score scale exponent, static during a pass
+cfg_bias        in  16    bias, static during a pass
+ps_valid        out 1     partial bus: sums 0 to 63 in 64 cycles
+ps_sum          out 34    running sum, two's complement, LSB 2^-16
+ps_nan          out 1     NaN flag of that sum
+sg_valid        out 1     one score gradient per backward slot
+sg_data         out 16    dS in BF16, zero for an empty slot
+bist_mode       in  1     collars selected
+bist_valid      in  1     BIST operation
+bist_write      in  1     write (1) or read and compare (0)
+bist_addr       in  8     macro address
+bist_background in  1     written and expected data are all this bit
+bist_clear      in  1     clear the fail bits
+bist_fail       out 8     sticky fail bits, [3:0] K0 to K3, [7:4] V0 to V3
+scan_mode       in  1     test mode
+scan_en         in  1     scan shift enable
+scan_in         in  10    chain inputs
+scan_out        out 10    chain outputs
+=============== === ===== ========================================================
 
 During a pass a slot lasts G = 64 / ARRAY_WIDTH cycles forward (4) and 2G
 backward (8). The cycle with ``rb_slot`` high is cycle 0 of the slot. In cycles

@@ -15,7 +15,7 @@ The block is built in ASAP7 at 1.0 GHz as two levels: the partition
 ``attn_slice``, hardened once and placed four times (``u_slice0`` to
 ``u_slice3``, west to east), and the top ``attn_engine``. The ports, the load
 stream, the link, the registers, the TAP and the reset rules are in
-:doc:`interface`.
+``doc/interface.rst``.
 
 Data flow
 ---------
@@ -35,29 +35,30 @@ group of its key and sums the products over G = 64 / ARRAY_WIDTH cycles (four
 at the planned width of 16). The slice has no key loop of its own: it advances
 one slot per strobe, so the top alone decides the order and the pace.
 
-========== ================================================================
-Unit       Function
-========== ================================================================
-kv_store   K and V stores, eight macros behind BIST collars; read data is
-           registered once before use
-score_array ARRAY_WIDTH FP8 products a cycle, exact fixed-point sum,
-           accumulated over G cycles into one 57-bit score
-sigmoid_unit x = s·2^scale + bias and the piecewise-linear sigmoid
-value_accum ARRAY_WIDTH products p·v a cycle into 64 running sums in flops
-drain      copies the 64 sums at row end and sends one a cycle on the
-           partial bus while the next row accumulates
-grad_unit  dS = dP·p·(1−p) rounded to BF16, one per backward slot
-slice_ctrl slot address, phase and the tags that travel with the data
-load_unit  input and ready registers of the load stream, K and V rows onto
-           the row bus, Q and dO rows into the top's stores
-qdo_store  Q and dO stores, four macros behind BIST collars
-pass_seq   the pass: rows, slots, query and dO groups, output credit room
-reduce     the four partial buses summed exactly and rounded to BF16
-grad_pack  sixteen dS values a link beat, in key order
-link_tx    output FIFO, credit counter and the link registers
-ring_node, cfg_regs  register ring node, SCALE and the per-head BIAS table
-tap, bist_ctrl       IEEE 1149.1 TAP and the March C- controller
-========== ================================================================
+================== ============================================================
+Unit               Function
+================== ============================================================
+kv_store           K and V stores, eight macros behind BIST collars; read data
+                   is registered once before use
+score_array        ARRAY_WIDTH FP8 products a cycle, exact fixed-point sum,
+                   accumulated over G cycles into one 57-bit score
+sigmoid_unit       x = s·2^scale + bias and the piecewise-linear sigmoid
+value_accum        ARRAY_WIDTH products p·v a cycle into 64 running sums in flops
+drain              copies the 64 sums at row end and sends one a cycle on the
+                   partial bus while the next row accumulates
+grad_unit          dS = dP·p·(1−p) rounded to BF16, one per backward slot
+slice_ctrl         slot address, phase and the tags that travel with the data
+load_unit          input and ready registers of the load stream, K and V rows
+                   onto the row bus, Q and dO rows into the top's stores
+qdo_store          Q and dO stores, four macros behind BIST collars
+pass_seq           the pass: rows, slots, query and dO groups, output credit room
+reduce             the four partial buses summed exactly and rounded to BF16
+grad_pack          sixteen dS values a link beat, in key order
+link_tx            output FIFO, credit counter and the link registers
+ring_node,         register ring node, SCALE and the per-head BIAS table
+cfg_regs
+tap, bist_ctrl     IEEE 1149.1 TAP and the March C- controller
+================== ============================================================
 
 Passes and throughput
 ---------------------
@@ -75,6 +76,26 @@ cycles forward and 2,048 backward. This steady-state interval is the
 throughput figure; the testbench's workload run measures it between the first
 output beats of consecutive rows of an 8-row pass. With N = 4, a forward row
 still lasts 64 cycles, so short rows run at one row per 64 cycles.
+
+The fill is the time from the cycle in which the pass command is accepted to
+the first beat on the link, with credits available:
+
+=============================== =================================================
+Pass                            First beat after the command
+=============================== =================================================
+forward, N = 1,024              1,089 cycles (the first row's 1,024 cycles, then
+                                the drain and the reduction)
+forward, N = 1 to 64            71 to 131 cycles
+backward, N of 16 or more       85 cycles
+backward, N of 4 or less        59 cycles
+=============================== =================================================
+
+Of these, the top takes 19 to 22 cycles from the command to the first slot
+strobe at the slices (14 to 18 of them fetch SCALE and BIAS from the ring
+domain), the slice 34 cycles from a slot strobe to its dS and 22 cycles from
+a row's last strobe to its first partial sum, and the top 28 cycles from the
+first partial sum to the first beat. After a core reset, the first pass waits
+up to 32 more cycles (``doc/interface.rst``).
 
 The link can stop the engine. The sequencer issues keys in groups of 16 (four
 slots, which make one dS beat) and holds a group back while the beats already
@@ -105,12 +126,12 @@ Scores
 A dot product of 64 elements is summed exactly as a two's-complement integer
 in units of 2^-25. The sizes follow from the extreme products:
 
-============== ======================= ============== ========
-Dot product    Largest magnitude       Smallest unit  Bits
-============== ======================= ============== ========
-q·k (E4M3²)    64·448² ≈ 1.3·10^7      2^-18          50
+================ ======================= ============== ========
+Dot product      Largest magnitude       Smallest unit  Bits
+================ ======================= ============== ========
+q·k (E4M3²)      64·448² ≈ 1.3·10^7      2^-18          50
 dO·v (E5M2·E4M3) 64·57344·448 ≈ 1.6·10^9 2^-25       57
-============== ======================= ============== ========
+================ ======================= ============== ========
 
 The score array uses one 57-bit format for both. NaN and infinity cannot be
 held in a fixed-point sum, so each lane decodes them into flags that travel
@@ -131,7 +152,7 @@ signed 16-bit value in units of 2^-8, and x a signed 17-bit value in units of
 2^-12, saturated to [−16, 16). For example scale = −3 divides the score by
 √64 = 8, as usual for 64-element heads.
 
-The fit works on m = |x|. For m below 8 it uses 32 segments of width 0.25:
+The fit works on m = abs(x). For m below 8 it uses 32 segments of width 0.25:
 with i = m div 1024 and d = m mod 1024 (in units of 2^-12),
 
     f = A[i] + (D[i]·d + 512) div 1024
@@ -148,7 +169,7 @@ input codes, which ``make model-test`` checks exhaustively (worst error
 7.5·10^-4 at x = −1.37). The bound is held against the sigmoid of the quantized
 x. Against the unrounded argument, the floor of x adds at most 2^-14, and the
 worst case stays at 8.2·10^-4. The secant error of
-a segment of width h is at most h²·max|sigmoid''|/8 ≈ 7.5·10^-4 at h = 0.25,
+a segment of width h is at most h²·max(abs(sigmoid''))/8 ≈ 7.5·10^-4 at h = 0.25,
 and the saturated tail adds at most 1 − sigmoid(8) ≈ 3.4·10^-4, both well
 inside 2^-9 ≈ 1.95·10^-3. Segments of 0.5 would not be (the test shows that
 fit failing). A NaN score gives a NaN p. The reference document's skip rule,
@@ -272,7 +293,7 @@ ASAP7 scan flop has an asynchronous reset. The TAP is the exception: its state,
 instruction and request flops are reset directly by ``tap_trst_n``, as IEEE
 1149.1 requires, since TCK is normally stopped while the chip runs. The slices
 get their reset as a registered signal from the top. What a reset of one
-domain alone does to the others is in :doc:`interface`.
+domain alone does to the others is in ``doc/interface.rst``.
 
 In modes shift and capture, ``scan_mode`` bypasses the reset synchronizers and
 enables the clock gates' test input. Mode bist is the functional setting with
@@ -321,6 +342,17 @@ power straps, so the strip is less than 60% used. The east column holds the Q
 and dO macros in two upright columns, the reduction and the link, and at its
 north end the ring node, the TAP and the BIST controller. Its density is low,
 which the two fixed aspect ratios force.
+
+The RTL was frozen at commit 27e40a4, and the outline with it. The first
+synthesis gave 5,484 um² of slice logic, about 6,250 um² with scan flops and
+7,000 um² with room for repair, which at 52% fixes the outlines below.
+
+=========== ======================== ========================
+Level       Die                      Core
+=========== ======================== ========================
+attn_slice  134.57 by 267.03 um      132.41 by 264.87 um
+attn_engine 646.38 by 323.19 um      644.22 by 321.03 um
+=========== ======================== ========================
 
 Slices route on M1 to M6 and bring their supply pins out on M6. The top routes
 signals up to M7 and builds its grid on M7 to M9, with bumps 50 um apart for
