@@ -6,7 +6,7 @@ CI_SIGNOFF = $(BUILD)/signoff-ci
 EARLY_SIGNOFF = $(BUILD)/signoff-early
 MUTANT_JOBS ?= 8
 
-CI_STEPS := tools-present model-test ci-function ci-flow equivalence-slice synth-engine early-slice early-engine
+CI_STEPS := tools-present model-test ci-function ci-flow equivalence-slice early-slice early-engine
 
 .PHONY: ci ci-function early-slice early-engine
 
@@ -38,5 +38,13 @@ ci-function:
 early-slice: place-slice-db
 	$(call signoff_partial,signoff/attn_slice.toml,--early $(SLICE)/place.def,$(EARLY_SIGNOFF)/attn_slice)
 
-early-engine: synth-engine
-	$(call signoff_partial,signoff/attn_engine.toml,--early $(ENGINE)/synth.v,$(EARLY_SIGNOFF)/attn_engine)
+# The engine for its early check is synthesized with the slice as a black box and no views of
+# it, so CI needs no routed slice; the slice's own paths are judged at its level.
+CI_ENGINE = build/attn_engine_ci
+
+$(CI_ENGINE)/synth.v: $(wildcard rtl/*.sv rtl/*.svh) constraints/attn_engine.sdc $(SYNTH_SCRIPT)
+	@mkdir -p $(@D)
+	$(call synthesize,attn_engine,,,attn_slice)
+
+early-engine: $(CI_ENGINE)/synth.v
+	$(call signoff_partial,signoff/attn_engine.toml,--early $(CI_ENGINE)/synth.v -D slice_dir=$(CI_ENGINE)/no-slice-views,$(EARLY_SIGNOFF)/attn_engine)

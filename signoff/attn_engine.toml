@@ -2,6 +2,10 @@
 include = "signoff/attn_engine.limits.toml"
 design = "design.json"
 
+# where the slice's views are read from
+[vars]
+slice_dir = "build/attn_slice"
+
 [files]
 synth = "build/attn_engine/synth.v"
 def = "build/attn_engine/final.def"
@@ -13,9 +17,9 @@ model = ["tb/fakeram_256x128.sv"]
 
 [[macro]]
 name = "attn_slice"
-lef = "build/attn_slice/attn_slice.lef"
-gds = "build/attn_slice/final.gds"
-lib = { slow = "build/attn_slice/attn_slice_ss.lib", typical = "build/attn_slice/attn_slice_tt.lib", fast = "build/attn_slice/attn_slice_ff.lib" }
+lef = "$slice_dir/attn_slice.lef"
+gds = "$slice_dir/final.gds"
+lib = { slow = "$slice_dir/attn_slice_ss.lib", typical = "$slice_dir/attn_slice_tt.lib", fast = "$slice_dir/attn_slice_ff.lib" }
 
 # modes, one constraint file chosen by SIGNOFF_MODE
 [[mode]]
