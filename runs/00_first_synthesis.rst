@@ -35,3 +35,23 @@ output FIFO (16 beats of 272 bits) alone is 4,352 flops. The sign-off size
 check allows 1.5 times the locked counts (54,000 and 32,000), so neither is
 near that bar, but the floorplan was sized from these numbers and not from
 the plan's (see the placement record).
+
+First placement
+---------------
+
+Both levels were then placed on their floorplans with scan flops swapped in,
+and timed at SS with the 5% derate and the uncertainty, with estimated wires
+(the engine with the slice's placement-stage abstract):
+
+========= =============== ===============
+Mode      Slice WNS       Engine WNS
+========= =============== ===============
+func      +24.4 ps        +59.9 ps
+shift     +3,733 ps       +357.6 ps
+capture   +24.4 ps        +59.9 ps
+bist      +24.4 ps        +59.9 ps
+========= =============== ===============
+
+TNS was zero in every mode, so no long path needed an RTL change at this
+stage; the bar was −50 ps. The slice placed at 51.8% utilization. The later
+records follow the same levels through scan, clock tree and routing.

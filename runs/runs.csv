@@ -1,4 +1,6 @@
 run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
+00_first_synthesis,2026-12-21,attn_slice,place,23.7,0.0,3.9,,,5533.0,first placement at ARRAY_WIDTH 16; 35410 cells synthesized (27673 at 8 and 49662 at 32); all four modes within the 5% bar
+00_first_synthesis,2026-12-21,attn_engine,place,59.9,0.0,,,,,first placement of the top with the slice's placement-stage abstract; shift +357.6 ps
 01_slice_scan,2026-12-21,attn_slice,place,6.7,0.0,1.3,,,6910.4,ten chains of 1038-1039 flops; 27 lockup latches; longest hop 14.7 um
 02_slice_cts,2026-12-21,attn_slice,cts,23.1,0.0,8.7,,,7403.7,memories back on their own clock; 3988 hold cells (4.1% of cell area)
 03_slice_route,2026-12-21,attn_slice,final,34.6,0.0,12.4,0,0,,key row 1.08 um under the value row; fillers of each Vt; repair on extracted wires
@@ -8,5 +10,5 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 07_scan_hop_guard,2026-12-21,attn_slice,final,36.9,0.0,11.8,0,0,7462.2,no hop over 25 um after routing; hold cells 5.9% of cell area
 08_engine_route,2026-12-21,attn_engine,final,0.0,0.0,10.0,0,0,6723.6,slice grid halo; ring_rst_n removal and clk-ring hold kept in the layout's own mode; hold cells 14.8%
 09_engine_hold_cells,2026-12-21,attn_engine,final,0.0,0.0,3.6,0,0,6719.3,hold margin 3 ps; hold cells still 14.1% (8255 added at global route); open
-11_engine_hold_diagnosis,2026-12-21,attn_engine,groute,-0.0,0.0,0.8,,,6273.0,scratch copy: scan runs restitched by leaf after the tree; hold cells 11.6% at global route (14.1% before); not in the flow
 10_mutants,2026-12-21,attn_engine,rtl,,,,,,,engine bench mutants: 22 of 30 caught first; 27 of 30 and 20 of 20 after new checks
+11_engine_hold_diagnosis,2026-12-21,attn_engine,groute,-0.0,0.0,0.8,,,6273.0,scratch copy: scan runs restitched by leaf after the tree; hold cells 11.6% at global route (14.1% before); not in the flow
