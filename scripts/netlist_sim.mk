@@ -1,0 +1,62 @@
+# Final-netlist simulations: scan flush and BIST, with cells from the typical Liberty
+
+NETLIST_SIM_DIR ?= build/netlist-sim
+NETLIST_SIM_JOBS ?= $(shell nproc)
+NETLIST_SIM_CHAINS ?= build/attn_engine/scan_chains.txt
+NETLIST_SIM_NETLISTS := build/attn_slice/final.v build/attn_engine/final.v
+NETLIST_SIM_SOURCES := $(NETLIST_SIM_NETLISTS) $(wildcard scripts/scan_shift_sim/*) tb/attn_fault_pkg.sv tb/fakeram_256x128.sv
+
+# extra plusargs, for example SCAN_SHIFT_ARGS=+miscount=7 to expect chain 7 one flop longer
+SCAN_SHIFT_ARGS ?=
+BIST_NETLIST_ARGS ?= +test=bist +seed=1 +period_ns=1.0
+
+NETLIST_SIM_VERILATOR = verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+  -j $(NETLIST_SIM_JOBS) -v $(NETLIST_SIM_DIR)/cells.v
+
+.PHONY: scan-shift-sim bist-netlist-sim
+
+# The Liberty reader leaves out the clock gates, whose models are our own.
+$(NETLIST_SIM_DIR)/cells.v: $(TYPICAL_LIBS)
+	@test -n "$(TYPICAL_LIBS)" || { echo "netlist-sim: no typical Liberty listed"; exit 1; }
+	mkdir -p $(NETLIST_SIM_DIR)
+	yosys -q -l $(NETLIST_SIM_DIR)/cells.log \
+	  -p "$(foreach lib,$(TYPICAL_LIBS),read_liberty -ignore_miss_func -ignore_miss_dir $(lib);) write_verilog -noattr $@"
+
+# flop count of each chain, in hex, from the chain file's summary lines
+$(NETLIST_SIM_DIR)/chain_lengths.memh: $(NETLIST_SIM_CHAINS)
+	mkdir -p $(NETLIST_SIM_DIR)
+	awk '$$1 == "chain" && $$4 == "flops" { printf "%x\n", $$3; count++ } END { exit count != 40 }' $< > $@ \
+	  || { echo "netlist-sim: $< does not give 40 chain lengths"; exit 1; }
+
+$(NETLIST_SIM_DIR)/scan/Vscan_shift_tb: $(NETLIST_SIM_SOURCES) $(NETLIST_SIM_DIR)/cells.v
+	mkdir -p $(NETLIST_SIM_DIR)/scan
+	$(NETLIST_SIM_VERILATOR) --top-module scan_shift_tb -Mdir $(NETLIST_SIM_DIR)/scan -o Vscan_shift_tb \
+	  -f scripts/scan_shift_sim/scan_shift.f \
+	  > $(NETLIST_SIM_DIR)/scan/build.log 2>&1 || { tail -n 30 $(NETLIST_SIM_DIR)/scan/build.log; exit 1; }
+
+scan-shift-sim: $(NETLIST_SIM_DIR)/scan/Vscan_shift_tb $(NETLIST_SIM_DIR)/chain_lengths.memh
+	@start=$$(date +%s); \
+	$(NETLIST_SIM_DIR)/scan/Vscan_shift_tb +lengths=$(NETLIST_SIM_DIR)/chain_lengths.memh $(SCAN_SHIFT_ARGS) \
+	  > $(NETLIST_SIM_DIR)/scan/run.log 2>&1; \
+	status=$$?; \
+	cat $(NETLIST_SIM_DIR)/scan/run.log; \
+	echo "scan-shift-sim: $$(( $$(date +%s) - start )) s"; \
+	[ $$status -eq 0 ] && grep -qx 'SCAN PASS' $(NETLIST_SIM_DIR)/scan/run.log
+
+# The engine testbench with the netlists in place of the RTL runs in the
+# four-state simulator, because Verilator had not finished compiling it after
+# 25 minutes.
+$(NETLIST_SIM_DIR)/bist/files.f: scripts/scan_shift_sim/netlist.f tb/attn_tb.f $(NETLIST_SIM_DIR)/cells.v
+	mkdir -p $(NETLIST_SIM_DIR)/bist
+	{ echo '--timescale 1ns/1ps'; echo '-v $(NETLIST_SIM_DIR)/cells.v'; \
+	  cat scripts/scan_shift_sim/netlist.f tb/attn_tb.f; } > $@
+
+bist-netlist-sim: $(NETLIST_SIM_DIR)/bist/files.f $(NETLIST_SIM_SOURCES) $(wildcard tb/*.sv tb/*.svh)
+	@test -n '$(call FOUR_STATE_SIM,x,x,1,x)' || { echo "bist-netlist-sim: FOUR_STATE_SIM is not set"; exit 1; }
+	@start=$$(date +%s); \
+	$(call FOUR_STATE_SIM,$(NETLIST_SIM_DIR)/bist/files.f,attn_tb,1,$(NETLIST_SIM_DIR)/bist/cache) \
+	  $(BIST_NETLIST_ARGS) > $(NETLIST_SIM_DIR)/bist/run.log 2>&1; \
+	status=$$?; \
+	cat $(NETLIST_SIM_DIR)/bist/run.log; \
+	echo "bist-netlist-sim: $$(( $$(date +%s) - start )) s"; \
+	[ $$status -eq 0 ] && grep -qx 'BENCH PASS' $(NETLIST_SIM_DIR)/bist/run.log && ! grep -q 'BENCH FAIL' $(NETLIST_SIM_DIR)/bist/run.log

@@ -1,0 +1,3 @@
+scripts/scan_shift_sim/clock_gates.sv
+build/attn_slice/final.v
+build/attn_engine/final.v
