@@ -45,3 +45,22 @@ A monitor in a scratch copy of the bench counted these conditions over all
 runs (the element count at 15 without a valid value, slice activity while a
 fetch waits) and found none. The monitors are not part of the bench, since
 they look inside the design.
+
+Slice level
+-----------
+
+The slice's own sign-off run draws its mutants inside the slice's modules
+and runs the same engine bench. Its first draw failed the control bar (13 of
+20 caught, 14 needed). New checks in the ``special`` run (a NaN V element at a
+different lane in each of 13 keys, a single infinity at every dO element over
+64 rows, subnormal V and dO in a 64-row backward pass) caught the drain's NaN
+select, the score array's negative-infinity update and a lane-13 alignment
+bit. The rerun passed::
+
+    PASS  mutants      2 of 2 items passed, 398 s
+
+with 29 of 30 and 15 of 20 caught. The survivors change no port: a delay
+line's stage shifting during reset is cleared by the slice's reset of at least
+two cycles, the collar's BIST valid held high repeats the first w0 write, its
+read-pending flag only reloads a word the port already holds, and the dS
+gain-zero path needs p of exactly 0 or 1, which the fit never gives.

@@ -23,6 +23,10 @@ class attn_link_partner;
   longint return_at[$];
   longint beats_seen;
 
+  // A core reset shorter than a cycle can fall between two samples, so its
+  // falling edge is latched to clear the partner at the next one.
+  bit reset_pulse;
+
   function new(virtual attn_port_if port, realtime period);
     this.port = port;
     this.period = period;
@@ -32,6 +36,12 @@ class attn_link_partner;
   // The partner samples and drives a quarter period after the rising edge, so
   // its credit is stable well before the engine samples it.
   task run();
+    fork
+      forever begin
+        @(negedge port.partner_rst_n);
+        reset_pulse = 1'b1;
+      end
+    join_none
     forever begin
       @(posedge port.clk);
       #(period / 4.0);
@@ -40,7 +50,8 @@ class attn_link_partner;
   endtask
 
   function void step();
-    if (port.partner_rst_n !== 1'b1) begin
+    if (port.partner_rst_n !== 1'b1 || reset_pulse) begin
+      reset_pulse = 1'b0;
       fifo_count = 0;
       credits_owed = 0;
       credits_free = 0;

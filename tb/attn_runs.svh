@@ -208,6 +208,16 @@
     core_reset(2);
     run_pass(128, 2, 1'b1, 0);
 
+    // core resets of about one cycle in passes of one slot a row, at offsets
+    // a few cycles apart, each followed at once by a pass of the same mode
+    load_rows(8, 120);
+    for (int i = 0; i < 6; i++) begin
+      load.send_pass(4, 128, 1'(i % 2), 1);
+      wait_cycles(200 + 4 * i);
+      core_reset(1);
+      run_pass(4, 2, 1'(i % 2), 0);
+    end
+
     // core reset in the middle of a load stream
     fork
       load_keys(0, 128);
@@ -615,6 +625,7 @@
 
   task run_special();
     logic [511:0] row;
+    logic [511:0] saved_values[13];
 
     ring.write_scale(0);
     ring.write_bias(0, 0);
@@ -633,6 +644,17 @@
     run_pass(14, 3, 1'b0, 0);
     run_pass(64, 3, 1'b0, 0);
     run_pass(16, 3, 1'b1, 0);
+
+    // one NaN V element in each of keys 0 to 12, at lane k of group k mod 4,
+    // then the V rows as they were
+    for (int k = 0; k < 13; k++) begin
+      saved_values[k] = value_rows[k];
+      put_value(k, 16 * (k % 4) + k, (k % 2) ? 8'hFF : 8'h7F);
+    end
+    run_pass(13, 3, 1'b0, 0);
+    for (int k = 0; k < 13; k++) begin
+      load.send(3'd1, 10'(k), saved_values[k]);
+    end
 
     // infinity and NaN in dO
     put_gradient(2, 5, 8'h7C);
@@ -716,6 +738,23 @@
       load.send(3'd3, 10'(r), row);
     end
     run_pass(8, 64, 1'b1, 0);
+
+    // a single -Inf or +Inf in dO, at every element in turn
+    for (int r = 0; r < 64; r++) begin
+      row = random_row(1'b1, 8, 22);
+      row[8 * r +: 8] = (r % 3 == 0) ? 8'h7C : 8'hFC;
+      load.send(3'd3, 10'(r), row);
+    end
+    run_pass(8, 64, 1'b1, 0);
+
+    // tiny dO and V, whose dP keeps the lowest product bits of every lane
+    for (int k = 0; k < 64; k++) begin
+      load.send(3'd1, 10'(k), random_row(1'b0, 0, 3));
+    end
+    for (int r = 0; r < 64; r++) begin
+      load.send(3'd3, 10'(r), random_row(1'b1, 0, 3));
+    end
+    run_pass(64, 64, 1'b1, 0);
 
     // Outputs from 2^18 to 2^19, whose 36-bit totals have bit 34 as their
     // top bit: V from 256 to 448 in magnitude over 1,024 keys, each p at its
