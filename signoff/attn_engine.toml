@@ -40,7 +40,7 @@ sdc = ["constraints/attn_engine.sdc"]
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in*", "scan_out*", "u_slice*/scan_in*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains stitched after placement"
 
@@ -48,3 +48,54 @@ reason = "scan flops are swapped in after the floorplan and the chains stitched 
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "DLLx1 lockup latches where a scan chain jumps between groups of flops, enters or leaves a slice, or changes clock"
+
+# clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bist_ctrl.busy", "u_bist_ctrl.done", "u_cfg_fetch.fetch_request", "u_cfg_regs.fetch_acknowledge", "u_load_unit.pass_pending", "u_tap.bist_request"]
+reason = "two-stage synchronizers: BIST and pass status levels, the settings fetch's request and acknowledge, and the TAP's BIST request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bist_ctrl.map", "u_bist_ctrl.pass"]
+reason = "held still while done is high, and captured by the TAP only after its synchronized copy of done"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_fetch.fetch_head"]
+reason = "held still while the fetch request is high, and taken by the ring domain after its synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_regs.fetch_data"]
+reason = "held still while the acknowledge is high, and taken by the core after its synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.release_stage"]
+reason = "the core reset's release synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset.release_stage"]
+reason = "the ring reset's release synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["tap_trst_n"]
+to = ["u_tap.u_busy_sync.meta", "u_tap.u_busy_sync.q", "u_tap.u_done_sync.meta", "u_tap.u_done_sync.q"]
+reason = "the TAP's status synchronizers clear on TAP reset"
+
+[[crossing]]
+scheme = "other"
+from = ["tap_trst_n"]
+to = ["u_tap.bist_request", "u_tap.instruction", "u_tap.state", "u_tap.tdo"]
+reason = "IEEE 1149.1 resets the TAP asynchronously from TRST while TCK may be stopped; the bench's bist run pulses tap_trst_n with TCK stopped and reads IDCODE at once"
+
+[[crossing]]
+scheme = "other"
+from = ["u_cfg_regs.bias[9][7]"]
+to = ["scan_out"]
+reason = "last flop of a scan chain on ring_clk; scan_out is used only while shifting, when ring_clk and clk run as one clock"
