@@ -40,7 +40,7 @@ sdc = ["constraints/attn_engine.sdc"]
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
-ports = ["scan_in*", "scan_out*", "u_slice*/scan_in*"]
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains stitched after placement"
 
@@ -50,6 +50,12 @@ names = ["scan_lockup_*"]
 reason = "DLLx1 lockup latches where a scan chain jumps between groups of flops, enters or leaves a slice, or changes clock"
 
 # clock-domain crossings
+[[crossing]]
+scheme = "other"
+from = ["u_cfg_regs.bias[9][7]", "u_cfg_regs.fetch_data"]
+to = ["scan_out"]
+reason = "last flops of scan chains on ring_clk; scan_out is used only while shifting, when ring_clk and clk run as one clock"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_bist_ctrl.busy", "u_bist_ctrl.done", "u_cfg_fetch.fetch_request", "u_cfg_regs.fetch_acknowledge", "u_load_unit.pass_pending", "u_tap.bist_request"]
@@ -94,8 +100,3 @@ from = ["tap_trst_n"]
 to = ["u_tap.bist_request", "u_tap.instruction", "u_tap.state", "u_tap.tdo"]
 reason = "IEEE 1149.1 resets the TAP asynchronously from TRST while TCK may be stopped; the bench's bist run pulses tap_trst_n with TCK stopped and reads IDCODE at once"
 
-[[crossing]]
-scheme = "other"
-from = ["u_cfg_regs.bias[9][7]"]
-to = ["scan_out"]
-reason = "last flop of a scan chain on ring_clk; scan_out is used only while shifting, when ring_clk and clk run as one clock"
