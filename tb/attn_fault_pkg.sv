@@ -11,21 +11,6 @@ package attn_fault_pkg;
   fault_t faults[$];
   bit hits[string];
 
-  // whether a pattern occurs in an instance path
-  function automatic bit contains(string path, string pattern);
-    int length;
-    length = pattern.len();
-    if (length == 0) begin
-      return 1'b0;
-    end
-    for (int i = 0; i + length <= path.len(); i++) begin
-      if (path.substr(i, i + length - 1) == pattern) begin
-        return 1'b1;
-      end
-    end
-    return 1'b0;
-  endfunction
-
   // A netlist flattens the slice's hierarchy into escaped names such as
   // \u_kv_store.u_key2.u_sram.u_ram, so backslashes and spaces are dropped
   // before matching. The memory model strips its own path once.
@@ -40,13 +25,44 @@ package attn_fault_pkg;
     return plain;
   endfunction
 
+  // A pattern's parts, split at '*', must occur in the path in their order,
+  // because a netlist may rename the levels between a slice and its memories.
+  function automatic bit path_matches(string path, string pattern);
+    int start;
+    int from;
+    start = 0;
+    from = 0;
+    for (int i = 0; i <= pattern.len(); i++) begin
+      if (i == pattern.len() || pattern[i] == "*") begin
+        string part;
+        int found;
+        part = pattern.substr(start, i - 1);
+        found = -1;
+        for (int j = from; j + part.len() <= path.len(); j++) begin
+          if (path.substr(j, j + part.len() - 1) == part) begin
+            found = j;
+            break;
+          end
+        end
+        if (part.len() > 0 && found < 0) begin
+          return 1'b0;
+        end
+        if (part.len() > 0) begin
+          from = found + part.len();
+        end
+        start = i + 1;
+      end
+    end
+    return pattern.len() > 0;
+  endfunction
+
   // the fault of this instance, if any
   function automatic int select_fault(string path);
     if (!enable) begin
       return -1;
     end
     foreach (faults[i]) begin
-      if (contains(path, faults[i].instance_pattern)) begin
+      if (path_matches(path, faults[i].instance_pattern)) begin
         hits[path] = 1'b1;
         return i;
       end

@@ -477,8 +477,8 @@
     expect_status("after a TAP reset in the drain", 1'b0, 1'b0, 1'b0, '0);
 
     // the next request starts a full test, with stuck bits in three macros
-    add_fault("u_slice0.u_kv_store.u_key2.");
-    add_fault("u_slice1.u_kv_store.u_value1.");
+    add_fault("u_slice0.*u_key2.");
+    add_fault("u_slice1.*u_value1.");
     add_fault("u_qdo_store.u_gradient1.");
     attn_fault_pkg::enable = 1'b1;
     attn_fault_pkg::hits.delete();
