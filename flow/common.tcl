@@ -270,9 +270,10 @@ proc attach_memory_clocks {detached} {
             error "no leaf of [$net getName] for [$memory getName]"
         }
 
-        # beside the pin, outside the memory's edge that holds it
+        # beside the pin, outside the memory's edge that holds it, 5 um out: clear of the halo's
+        # rails, which end at the memory and reach the grid only at the far side
         set edge [$memory getBBox]
-        set offset [ord::microns_to_dbu 3.0]
+        set offset [ord::microns_to_dbu 5.0]
         set x [expr {abs($x - [$edge xMin]) < abs($x - [$edge xMax]) ? [$edge xMin] - $offset : [$edge xMax] + $offset}]
         set buffer [odb::dbInst_create $block [$nearest getMaster] "clkbuf_memory_[incr index]"]
         set memory_net [odb::dbNet_create $block "clknet_memory_$index"]

@@ -5,11 +5,13 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# standard cells
+# standard cells: M5 straps every 2.7 um, so that no cell's current runs more than about 1.3 um
+# along the thin M1 and M2 rails to a via stack (at 5.4 um the memory clock buffers beside the
+# value memories dropped 0.84% in a replay of the whole run's power on the routed slice; runs/12)
 define_pdn_grid -name core -voltage_domains CORE -pins $grid_pin_layer
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
