@@ -16,7 +16,14 @@ module rst_sync (
     end
   end
 
-  // In scan mode the pin drives the reset directly, so the tester controls it.
-  assign rst = scan_mode ? ~reset_n : ~release_stage[1];
+  // In scan mode the pin drives the reset directly, so the tester controls it. The two terms are
+  // kept as nets of their own, so that synthesis builds no gate in which the pin meets the
+  // release stages: with scan_mode low the pin then reaches the reset only through them.
+  (* keep *) logic test_reset;
+  (* keep *) logic release_reset;
+
+  assign test_reset    = scan_mode & ~reset_n;
+  assign release_reset = ~scan_mode & ~release_stage[1];
+  assign rst           = test_reset | release_reset;
 
 endmodule
