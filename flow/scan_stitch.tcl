@@ -97,23 +97,69 @@ proc scan_order {items band} {
     concat $order [scan_serpentine $east $band 0 $from]
 }
 
-# A synchronizer's first stage may only feed a flop's scan input: the flop before it takes its
-# place where a latch, a block or a port follows.
+# A synchronizer's first stage may only feed a flop's scan input. Where a latch, a block or a port
+# would follow it, it moves in front of its nearest flop in the order.
 proc scan_guard_first_stages {order limit} {
-    set count [llength $order]
-    for {set i 1} {$i < $count} {incr i} {
-        set name [[lindex $order $i 0] getName]
-        if {![scan_first_stage $name]} continue
-        set last [expr {$i == $count - 1}]
-        set far [expr {!$last && [scan_distance [lrange [lindex $order $i] 1 2] \
-            [lrange [lindex $order $i+1] 1 2]] > $limit}]
-        if {$last || $far} {
-            set previous [lindex $order $i-1]
-            lset order $i-1 [lindex $order $i]
-            lset order $i $previous
+    foreach item $order {
+        if {![scan_first_stage [[lindex $item 0] getName]]} continue
+        set i [lsearch -exact $order $item]
+        set last [expr {$i == [llength $order] - 1}]
+        if {!$last && [scan_distance [lrange $item 1 2] [lrange [lindex $order $i+1] 1 2]] <= $limit} continue
+        set rest [lreplace $order $i $i]
+        set nearest 0
+        set best ""
+        for {set j 0} {$j < [llength $rest]} {incr j} {
+            set distance [scan_distance [lrange $item 1 2] [lrange [lindex $rest $j] 1 2]]
+            if {$best eq "" || $distance < $best} {
+                set best $distance
+                set nearest $j
+            }
         }
+        set order [linsert $rest $nearest $item]
     }
     return $order
+}
+
+# A synchronizer's first stage with no flop of its own group within the limit trades groups with
+# the nearest flop of another group, so that it can be stitched to a neighbour.
+proc scan_trade_first_stages {groups limit} {
+    for {set g 0} {$g < [llength $groups]} {incr g} {
+        foreach item [lindex $groups $g] {
+            if {![scan_first_stage [[lindex $item 0] getName]]} continue
+            set point [lrange $item 1 2]
+            set near 0
+            foreach other [lindex $groups $g] {
+                if {$other ne $item && [scan_distance $point [lrange $other 1 2]] <= $limit} {
+                    set near 1
+                    break
+                }
+            }
+            if {$near} continue
+            set best ""
+            for {set h 0} {$h < [llength $groups]} {incr h} {
+                if {$h == $g} continue
+                set members [lindex $groups $h]
+                for {set i 0} {$i < [llength $members]} {incr i} {
+                    set other [lindex $members $i]
+                    if {[scan_first_stage [[lindex $other 0] getName]]} continue
+                    set distance [scan_distance $point [lrange $other 1 2]]
+                    if {$best eq "" || $distance < $best} {
+                        set best $distance
+                        set target [list $h $i]
+                    }
+                }
+            }
+            if {$best eq ""} continue
+            lassign $target h i
+            set other [lindex $groups $h $i]
+            lset groups $h $i $item
+            set members [lindex $groups $g]
+            lset groups $g [lsearch -exact $members $item] $other
+            puts [format "scan: %s trades groups with %s, %.1f um away" [[lindex $item 0] getName] \
+                [[lindex $other 0] getName] $best]
+        }
+    }
+    return $groups
 }
 
 proc scan_first_stage {name} {
@@ -293,4 +339,90 @@ proc scan_guard_hops {limit} {
     }
     global_connect
     puts "scan hops over $limit um: $added lockup latches added"
+}
+
+# Flops of a run in leaf order: each next flop is the nearest, counting a step to another leaf
+# as 8 um more and one under another clock gate as 20 um more, and a hop over the stitch limit as
+# far away.
+proc scan_leaf_order {flops from} {
+    set items [lmap flop $flops {
+        set leaf [[[$flop findITerm CLK] getNet] getName]
+        regsub {^clknet_leaf_\d+_} $leaf {} branch
+        list $flop {*}[scan_point $flop] $leaf $branch
+    }]
+    set order {}
+    set leaf ""
+    set branch ""
+    while {[llength $items]} {
+        set best ""
+        for {set i 0} {$i < [llength $items]} {incr i} {
+            lassign [lindex $items $i] flop x y item_leaf item_branch
+            set distance [scan_distance $from [list $x $y]]
+            set cost [expr {$distance + ($item_leaf eq $leaf ? 0 : 8) + ($item_branch eq $branch ? 0 : 20)
+                + ($distance > $::scan_hop_limit ? 1000 : 0)}]
+            if {$best eq "" || $cost < $best} {
+                set best $cost
+                set nearest $i
+            }
+        }
+        lassign [lindex $items $nearest] flop x y leaf branch
+        set items [lreplace $items $nearest $nearest]
+        lappend order $flop
+        set from [list $x $y]
+    }
+    return $order
+}
+
+# Stitching by placement puts neighbours from different clock gates next to each other in a
+# chain, and those branches drift apart once the clock is routed. After the tree, each run of
+# flops between two other chain elements is stitched again in leaf order. The run's entry net and
+# its last flop stay, since repair may have buffered the last flop's output into functional
+# loads as well.
+proc scan_restitch_by_leaf {} {
+    set block [ord::get_db_block]
+    set next_flop {}
+    set first {}
+    foreach flop [$block getInsts] {
+        if {![string match SDFH* [[$flop getMaster] getName]]} continue
+        set net [[$flop findITerm SI] getNet]
+        set driver [net_driver $net]
+        if {$driver ne "" && [string match SDFH* [[$driver getMaster] getName]]
+            && [[$driver findITerm QN] getNet] eq $net} {
+            dict set next_flop $driver $flop
+        } else {
+            lappend first $flop
+        }
+    }
+    set runs 0
+    set moved 0
+    foreach head $first {
+        set run [list $head]
+        while {[dict exists $next_flop [lindex $run end]]} {
+            lappend run [dict get $next_flop [lindex $run end]]
+        }
+        if {[llength $run] < 4} continue
+
+        # runs through a synchronizer keep their order, so no later latch follows its first stage
+        if {[llength [lmap flop $run {expr {[scan_first_stage [$flop getName]] ? $flop : [continue]}}]]} continue
+        set entry [[$head findITerm SI] getNet]
+        set driver [net_driver $entry]
+        set from [expr {$driver ne "" ? [scan_point $driver] : [scan_point $head]}]
+        set order [concat [scan_leaf_order [lrange $run 0 end-1] $from] [lindex $run end]]
+        foreach flop $order original $run {
+            if {$flop ne $original} {
+                incr moved
+            }
+        }
+
+        foreach flop $run {
+            [$flop findITerm SI] disconnect
+        }
+        set net $entry
+        foreach flop $order {
+            [$flop findITerm SI] connect $net
+            set net [scan_output_net $flop]
+        }
+        incr runs
+    }
+    puts "scan runs stitched again in leaf order: $runs, flops moved $moved"
 }

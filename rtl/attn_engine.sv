@@ -93,6 +93,18 @@ module attn_engine
     .rst(ring_rst)
   );
 
+  // Scan entry: chain i enters u_slice(i div 10) as that slice's chain i mod 10 through a lockup
+  // latch, open while clk is low, so that the slice's first flop takes the bit that stood at the
+  // port before the edge, whatever the skew between the port's path and the slice's tree. The
+  // chains' exits and the top's own flops are stitched in layout.
+  logic [39:0] scan_lockup_in;
+
+  always_latch begin
+    if (!clk) begin
+      scan_lockup_in = scan_in;
+    end
+  end
+
   // one reset register per slice, placed at its pins
   always_ff @(posedge clk) begin
     slice_rst <= {SLICES{rst}};
@@ -331,7 +343,7 @@ module attn_engine
     .bist_fail(slice_bist_fail[SLICE_MACROS*0 +: SLICE_MACROS]),
     .scan_mode(scan_mode),
     .scan_en(scan_en),
-    .scan_in(scan_in[9:0]),
+    .scan_in(scan_lockup_in[9:0]),
     .scan_out(scan_out[9:0])
   );
 
@@ -362,7 +374,7 @@ module attn_engine
     .bist_fail(slice_bist_fail[SLICE_MACROS*1 +: SLICE_MACROS]),
     .scan_mode(scan_mode),
     .scan_en(scan_en),
-    .scan_in(scan_in[19:10]),
+    .scan_in(scan_lockup_in[19:10]),
     .scan_out(scan_out[19:10])
   );
 
@@ -393,7 +405,7 @@ module attn_engine
     .bist_fail(slice_bist_fail[SLICE_MACROS*2 +: SLICE_MACROS]),
     .scan_mode(scan_mode),
     .scan_en(scan_en),
-    .scan_in(scan_in[29:20]),
+    .scan_in(scan_lockup_in[29:20]),
     .scan_out(scan_out[29:20])
   );
 
@@ -424,7 +436,7 @@ module attn_engine
     .bist_fail(slice_bist_fail[SLICE_MACROS*3 +: SLICE_MACROS]),
     .scan_mode(scan_mode),
     .scan_en(scan_en),
-    .scan_in(scan_in[39:30]),
+    .scan_in(scan_lockup_in[39:30]),
     .scan_out(scan_out[39:30])
   );
 

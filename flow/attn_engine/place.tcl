@@ -19,6 +19,19 @@ global_connect
 
 global_placement -timing_driven -density $place_density
 
+# Timing-driven placement can pull a synchronizer's first stage towards the far domain that
+# drives it. It goes back beside its second stage, which keeps the pair's wire short and gives
+# the scan stitcher a neighbour for it.
+foreach meta [[ord::get_db_block] getInsts] {
+    if {![string match *_sync.meta* [$meta getName]]} continue
+    set second [[ord::get_db_block] findInst [regsub {_sync\.meta} [$meta getName] {_sync.q}]]
+    if {$second eq "NULL"} {
+        error "no second stage for [$meta getName]"
+    }
+    lassign [$second getLocation] x y
+    $meta setLocation [expr {$x + [[$second getMaster] getWidth]}] $y
+}
+
 # scan chains in placement order
 source $flow_dir/attn_engine/scan.tcl
 

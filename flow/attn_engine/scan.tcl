@@ -1,11 +1,10 @@
-# attn_engine scan chains: chain i comes in on scan_in[i], runs through part of its share of the
-# top's flops, enters u_slice(i div 10) through a lockup latch as that slice's chain i mod 10,
-# leaves it through another and runs through the rest of its share to scan_out[i]. The shares even
-# out the chain lengths, and every chain ends on a flop, which leaves the port its full cycle.
+# attn_engine scan chains: chain i comes in on scan_in[i] and enters u_slice(i div 10) as that
+# slice's chain i mod 10 through the RTL's lockup latch (scan_lockup_in), so the slice's scan
+# inputs are wired as the RTL has them. It leaves the slice through a lockup latch placed here
+# and runs through its share of the top's flops to scan_out[i]. The shares even out the chain
+# lengths, and every chain ends on a flop, which leaves the port its full cycle.
 #
-# The ring_clk flops close the last chains, after their slice. A ring_clk latch ahead of a slice
-# would open at 2 ns, and the crossing into the slice, which the slice's timing model keeps in
-# every mode, is bound to 1 ns.
+# The ring_clk flops close the last chains, after their clk flops, behind a lockup latch.
 
 set block [ord::get_db_block]
 set slices [llength $slice_instances]
@@ -66,8 +65,8 @@ proc share_groups {items shares} {
     }
     return $result
 }
-set core_groups [share_groups $core_items $core_shares]
-set ring_groups [share_groups $ring_items $ring_shares]
+set core_groups [scan_trade_first_stages [share_groups $core_items $core_shares] $scan_hop_limit]
+set ring_groups [scan_trade_first_stages [share_groups $ring_items $ring_shares] $scan_hop_limit]
 
 proc pin_point {iterm} {
     set box [$iterm getBBox]
@@ -82,28 +81,23 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     set slice [$block findInst [lindex $slice_instances [expr {$chain / $inner_count}]]]
     set inner_chain [expr {$chain % $inner_count}]
 
-    # ahead of the slice: clk flops; after it: the ring_clk flops, or else the rest of the clk flops
-    set core [lindex $core_groups $chain]
-    if {[llength [lindex $ring_groups $chain]]} {
-        set ahead $core
-        set behind [lindex $ring_groups $chain]
-    } else {
-        set half [expr {([llength $core] + 1) / 2}]
-        lassign [scan_split $core [list $half [expr {[llength $core] - $half}]]] ahead behind
-    }
-    set ahead [scan_guard_first_stages [scan_order $ahead $scan_band] $scan_hop_limit]
-    set behind [scan_guard_first_stages [scan_order $behind $scan_band] $scan_hop_limit]
-
-    # The port's net goes to the flops ahead, and their last latch, beside the slice's pin,
-    # drives it. The long wire from the far flops then lies on the latch's full-cycle side.
-    set input [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    # The RTL's lockup latch drives the slice's input; the chain's own flops all follow the
+    # slice: its clk flops, then its ring_clk flops, if any.
     set slice_input [$slice findITerm "scan_in\[$inner_chain\]"]
-    set entry [pin_point $slice_input]
-    $slice_input disconnect
-    lassign [scan_stitch $chain $input $ahead $clocks $scan_hop_limit \
-        [list [lindex $entry 0] [expr {[lindex $entry 1] - $scan_latch_offset}]]] output lines
-    $slice_input connect $output
-    set position [llength $ahead]
+    set entry_latch [net_driver [$slice_input getNet]]
+    while {$entry_latch ne "" && [string match BUF* [[$entry_latch getMaster] getName]]} {
+        set entry_latch [net_driver [[$entry_latch findITerm A] getNet]]
+    }
+    if {$entry_latch eq "" || ![string match DLL* [[$entry_latch getMaster] getName]]} {
+        error "u_slice scan input $inner_chain of chain $chain is not driven by a lockup latch"
+    }
+    set behind [scan_guard_first_stages [scan_order [lindex $core_groups $chain] $scan_band] $scan_hop_limit]
+    if {[llength [lindex $ring_groups $chain]]} {
+        lappend behind {*}[scan_guard_first_stages [scan_order [lindex $ring_groups $chain] $scan_band] $scan_hop_limit]
+    }
+    set lines [list [format "%d 0 lockup %s clk %.2f %.2f" $chain [$entry_latch getName] \
+        {*}[pin_point [$entry_latch findITerm Q]]]]
+    set position 0
     lappend lines [format "%d %d block %s %d %d" $chain $position [$slice getName] $inner_chain \
         [dict get $inner $inner_chain]]
     incr position [dict get $inner $inner_chain]
@@ -135,7 +129,7 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     $buffer setLocation [[$last getBBox] xMin] [[$last getBBox] yMin]
     $buffer setPlacementStatus PLACED
 
-    set top [expr {[llength $ahead] + [llength $behind]}]
+    set top [llength $behind]
     set lockups [llength [lsearch -all $lines "* lockup *"]]
     lappend summary [format "chain %d in scan_in\[%d\] out scan_out\[%d\] flops %d lockups %d top %d slice %s %d" \
         $chain $chain $chain [expr {$top + [dict get $inner $inner_chain]}] $lockups $top [$slice getName] $inner_chain]
