@@ -305,9 +305,16 @@ Test
 Every flop on clk and ring_clk is a scan flop (SDFH, which inverts), except the
 reset synchronizers and the TAP. The 40 chains are balanced: chain i passes
 through slice i div 10, as that slice's chain i mod 10, and through a share of
-the top's flops. Chains are stitched after global placement in placement
-order, with a lockup latch where a chain enters or leaves a slice and where it
-changes clock.
+the top's flops. Each chain enters its slice from its scan_in port through a
+lockup latch that the RTL holds (scan_lockup_in), so the slices' scan inputs
+are wired alike in the RTL and the layout. Behind the slice a second lockup
+latch leads into the chain's share of the top's flops, ring_clk flops first
+and clk flops last, so every scan_out is launched on clk. These flops are
+stitched after global placement in placement order, with a lockup latch where
+a hop is long or the clock changes, and each run of them is stitched again in
+clock-leaf order once the tree is built, which keeps neighbours in a chain on
+one branch of the tree. A synchronizer's first stage is placed beside its
+second and is always followed by a flop.
 
 The BIST controller broadcasts March C- operations to all 36 collars with a
 fixed pipeline delay. Each collar compares its own read data and keeps a
@@ -343,7 +350,11 @@ and dO macros in two upright columns, the reduction and the link, and at its
 north end the ring node, the TAP and the BIST controller. Its density is low,
 which the two fixed aspect ratios force.
 
-The RTL was frozen at commit 27e40a4, and the outline with it. The first
+The RTL was frozen at commit 27e40a4, and the outline with it. Two changes
+followed, each for a finding of the sign-off runs that the run records give: the reset
+synchronizer builds its scan bypass from two kept terms, because synthesis had
+merged it into the logic behind it, and the engine holds the lockup latches at
+the slices' scan inputs, which the equivalence checks compare with the RTL. The first
 synthesis gave 5,484 um² of slice logic, about 6,250 um² with scan flops and
 7,000 um² with room for repair, which at 52% fixes the outlines below.
 

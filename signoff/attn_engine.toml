@@ -51,12 +51,6 @@ reason = "DLLx1 lockup latches where a scan chain jumps between groups of flops,
 
 # clock-domain crossings
 [[crossing]]
-scheme = "other"
-from = ["u_cfg_regs.bias[9][7]", "u_cfg_regs.fetch_data"]
-to = ["scan_out"]
-reason = "last flops of scan chains on ring_clk; scan_out is used only while shifting, when ring_clk and clk run as one clock"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["u_bist_ctrl.busy", "u_bist_ctrl.done", "u_cfg_fetch.fetch_request", "u_cfg_regs.fetch_acknowledge", "u_load_unit.pass_pending", "u_tap.bist_request"]
 reason = "two-stage synchronizers: BIST and pass status levels, the settings fetch's request and acknowledge, and the TAP's BIST request"

@@ -4,7 +4,7 @@
 # and runs through its share of the top's flops to scan_out[i]. The shares even out the chain
 # lengths, and every chain ends on a flop, which leaves the port its full cycle.
 #
-# The ring_clk flops close the last chains, after their clk flops, behind a lockup latch.
+# The ring_clk flops go into the last chains, behind the slice and ahead of the clk flops.
 
 set block [ord::get_db_block]
 set slices [llength $slice_instances]
@@ -82,7 +82,7 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     set inner_chain [expr {$chain % $inner_count}]
 
     # The RTL's lockup latch drives the slice's input; the chain's own flops all follow the
-    # slice: its clk flops, then its ring_clk flops, if any.
+    # slice: its ring_clk flops, if any, then its clk flops, so that scan_out is on clk.
     set slice_input [$slice findITerm "scan_in\[$inner_chain\]"]
     set entry_latch [net_driver [$slice_input getNet]]
     while {$entry_latch ne "" && [string match BUF* [[$entry_latch getMaster] getName]]} {
@@ -91,10 +91,11 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     if {$entry_latch eq "" || ![string match DLL* [[$entry_latch getMaster] getName]]} {
         error "u_slice scan input $inner_chain of chain $chain is not driven by a lockup latch"
     }
-    set behind [scan_guard_first_stages [scan_order [lindex $core_groups $chain] $scan_band] $scan_hop_limit]
+    set behind {}
     if {[llength [lindex $ring_groups $chain]]} {
-        lappend behind {*}[scan_guard_first_stages [scan_order [lindex $ring_groups $chain] $scan_band] $scan_hop_limit]
+        set behind [scan_guard_first_stages [scan_order [lindex $ring_groups $chain] $scan_band] $scan_hop_limit]
     }
+    lappend behind {*}[scan_guard_first_stages [scan_order [lindex $core_groups $chain] $scan_band] $scan_hop_limit]
     set lines [list [format "%d 0 lockup %s clk %.2f %.2f" $chain [$entry_latch getName] \
         {*}[pin_point [$entry_latch findITerm Q]]]]
     set position 0
