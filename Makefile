@@ -174,13 +174,14 @@ $(ENGINE)/route.odb: $(ENGINE)/route.stamp
 	$(call layout_step,attn_engine,route)
 
 # The engine's views of the slice: every stage after synthesis reads the routed abstract and
-# the model of each corner.
+# the model of each corner. The variables are private, so that the slice's own final database,
+# built as a prerequisite of the engine's, does not read its own views.
 $(ENGINE)/timing.stamp: $(SLICE_VIEWS)
 $(ENGINE)/final.odb: $(SLICE_VIEWS)
 $(ENGINE)/reports/place_timing.txt $(ENGINE)/reports/final_timing.txt $(ENGINE)/final.odb: \
-  BLOCK_LEFS = $(SLICE)/attn_slice.lef
+  private BLOCK_LEFS = $(SLICE)/attn_slice.lef
 $(ENGINE)/reports/place_timing.txt $(ENGINE)/reports/final_timing.txt $(ENGINE)/final.odb: \
-  BLOCK_LIBS = $(SLICE)/attn_slice_%s.lib
+  private BLOCK_LIBS = $(SLICE)/attn_slice_%s.lib
 
 synth-engine: $(ENGINE)/synth.v
 floorplan-engine: $(ENGINE)/floorplan.odb
