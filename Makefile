@@ -4,6 +4,7 @@ include tools/tools.mk
 include model/model.mk
 include tb/bench.mk
 include scripts/netlist_sim.mk
+include scripts/ir.mk
 include ci.mk
 
 SHELL := /bin/bash
@@ -341,6 +342,29 @@ flat-timing-bad: $(FLAT_INPUTS)
 	    > $(ENGINE)/skew_bad.log 2>&1; then echo "the skew check passed a late register"; exit 1; fi
 	@grep "u_slice3\|skew check failed" $(ENGINE)/skew_bad.log
 	@echo "the bad cases were refused"
+
+# Sign-off of both levels from the sources: every level built to GDS, the sign-off command's
+# whole run on the slice and then the engine, and the project's own checks of the targets that
+# the command does not measure. Each step runs even after an earlier one failed, and the target
+# fails if any did.
+SIGNOFF_OWN := check-floorplan check-scan-final-slice check-scan-final-engine check-cells-slice \
+               check-cells-engine flat-timing ir-slice ir-engine scan-shift-sim bist-netlist-sim
+.PHONY: signoff signoff-slice signoff-engine check-scan-final-slice check-scan-final-engine \
+        check-cells-slice check-cells-engine
+signoff-slice: final-slice
+	signoff run signoff/attn_slice.toml
+signoff-engine: final-engine
+	signoff run signoff/attn_engine.toml
+check-scan-final-slice: $(SLICE)/scan_chains.txt
+check-scan-final-engine: $(ENGINE)/scan_chains.txt
+check-cells-slice:
+	$(MAKE) check-cells LEVEL=attn_slice
+check-cells-engine:
+	$(MAKE) check-cells LEVEL=attn_engine
+signoff: final-slice final-engine
+	@failed=""; for step in signoff-slice signoff-engine $(SIGNOFF_OWN); do \
+	  $(MAKE) $$step || failed="$$failed $$step"; done; \
+	if [ -n "$$failed" ]; then echo "sign-off steps that failed:$$failed"; exit 1; fi
 
 # continuous integration: the slice through global placement, every mode constrained
 ci-flow: $(SLICE)/place.odb $(SLICE)/reports/place_timing.txt check-floorplan-slice check-scan-slice

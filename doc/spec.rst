@@ -383,3 +383,32 @@ The slice's own skew adds to the engine's, so we plan 60 ps inside the slice
 and 40 ps for the top's tree to the four slice clock pins and its own
 registers. Hold buffers must stay under 10% of cell area, and SLVT cells under
 35% of the cells at each level.
+
+The sign-off command measures the drop at 1.0 times its own workload. The
+project's own check (``make ir-slice``, then ``make ir-engine``) measures it at
+the budget's load:
+
+* Activity comes from the four-state simulator running the testbench, in two
+  windows: 4,096 cycles of the first forward pass at 1,024 keys from its
+  1,024th cycle, and 2,048 cycles of the first BIST run from its 200th. Each
+  register, memory output and input takes the toggle rate and duty of its RTL
+  signal, and the power tool carries them through the logic. A window that
+  closes early, or a level with more than 5% of its registers unmatched,
+  fails the check.
+* Each memory whose enable is asserted in the window counts 3 mW; cells count
+  what the power tool gives at the typical corner. Everything is scaled by
+  1.25, and the worse of the two windows decides each rail.
+* The slice is judged alone on its routed database, fed where the top's M7
+  straps cross its M6 supply pins (every 5.4 um along each pin), with the
+  busiest of the four slices' activity, against 0.6%. It writes each slice's
+  power for the top.
+* The engine is judged on its routed database with the slices as blocks at
+  their own power, fed by a bump wherever its own M8 and M9 straps of one
+  rail cross, 50 um apart each way, against 2.4%.
+* The worst drop is read from the voltage of every cell's and memory's supply
+  pin. A missing input, an analysis that writes no voltages, or a line of the
+  voltage file that cannot be read fails the check. ``make ir-bad`` runs the
+  slice at ten times its load and must see the check fail by its limit.
+
+Both levels pass: the slice with 0.439% VDD and 0.366% VSS (runs/16), the
+engine with 1.69% and 1.64% (runs/15, measured on the slice before runs/16).
