@@ -251,8 +251,11 @@ $(BUILD)/%/reports/place_timing.txt: $(BUILD)/%/timing.stamp
 # picture of a level: make picture LEVEL=attn_slice STAGE=final, or the placed engine by default
 LEVEL ?= attn_engine
 STAGE ?= place
+ROUTES ?= 0
+RESOLUTION ?= 0.16
 picture: $(BUILD)/$(LEVEL)/$(STAGE).def
 	LEVEL_DIR=$(BUILD)/$(LEVEL) DEF=$< PICTURE=$(BUILD)/$(LEVEL)/reports/$(STAGE).png \
+	ROUTES=$(ROUTES) RESOLUTION=$(RESOLUTION) \
 	BLOCK_LEFS="$(if $(filter attn_engine,$(LEVEL)),$(SLICE)/attn_slice.lef)" \
 	$(VIEWER) flow/picture.tcl > $(BUILD)/$(LEVEL)/picture.log 2>&1 || { tail -20 $(BUILD)/$(LEVEL)/picture.log; exit 1; }
 	@echo "wrote $(BUILD)/$(LEVEL)/reports/$(STAGE).png"
@@ -378,3 +381,8 @@ clean-engine:
 doc/images/engine_placed.png: $(ENGINE)/place.def
 	$(MAKE) picture LEVEL=attn_engine STAGE=place
 	convert $(ENGINE)/reports/place.png -resize 900x $@
+
+# the routed slice, signal wires shown
+doc/images/slice_routed.png: $(SLICE)/final.def
+	$(MAKE) picture LEVEL=attn_slice STAGE=final ROUTES=1 RESOLUTION=0.08
+	convert $(SLICE)/reports/final.png -resize 600x -colors 64 $@

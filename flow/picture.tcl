@@ -6,6 +6,9 @@ foreach lef [concat $env(CELL_LEFS) $env(RAM_LEF) $env(BLOCK_LEFS)] {
 }
 read_def $env(DEF)
 
-# cells and macros only; the power grid would hide them
-save_image -resolution 0.16 -display_option {Layers/* false} -display_option {Nets/Power false} \
-    -display_option {Nets/Ground false} $env(PICTURE)
+# cells and macros, and the signal wires if asked for; the power grid would hide them
+set options [list -display_option {Nets/Power false} -display_option {Nets/Ground false}]
+if {![info exists env(ROUTES)] || $env(ROUTES) ne "1"} {
+    lappend options -display_option {Layers/* false}
+}
+save_image -resolution $env(RESOLUTION) {*}$options $env(PICTURE)
