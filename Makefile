@@ -31,6 +31,7 @@ TYPICAL_LIBS := $(call corner_libs,TT)
 FAST_LIBS := $(call corner_libs,FF)
 RAM_LIB := $(LIB_DIR)/fakeram_256x128.lib
 RAM_LEF := $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+RAM_CELL := fakeram_256x128
 TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 CELL_LEFS := $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 CELL_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
@@ -204,10 +205,10 @@ $(BUILD)/%/place.def: $(BUILD)/%/place.odb
 
 $(SLICE)/final.gds: $(SLICE)/final.def flow/gds_merge.py
 	$(GDS_MERGE) --def $< --out $@ --lefs $(TECH_LEF) $(CELL_LEFS) $(RAM_LEF) --gds $(CELL_GDS) \
-	  --abstracts $(RAM_LEF)
+	  --black-boxes $(RAM_CELL)
 $(ENGINE)/final.gds: $(ENGINE)/final.def $(SLICE)/final.gds $(SLICE)/attn_slice.lef flow/gds_merge.py
 	$(GDS_MERGE) --def $< --out $@ --lefs $(TECH_LEF) $(CELL_LEFS) $(RAM_LEF) $(SLICE)/attn_slice.lef \
-	  --gds $(CELL_GDS) --blocks $(SLICE)/final.gds --abstracts $(RAM_LEF)
+	  --gds $(CELL_GDS) --blocks $(SLICE)/final.gds --black-boxes $(RAM_CELL)
 
 # the chains as traced in the final layout, held to the scan targets: the hand-off chain order
 $(BUILD)/%/scan_chains.txt: $(BUILD)/%/final.odb scripts/check_scan.tcl

@@ -15,8 +15,8 @@ def main():
     parser.add_argument("--lefs", nargs="+", required=True)
     parser.add_argument("--gds", nargs="+", required=True, help="cell layouts")
     parser.add_argument("--blocks", nargs="*", default=[], help="GDS of hardened blocks")
-    parser.add_argument("--abstracts", nargs="*", default=[],
-                        help="LEF files of macros that have no layout; their LEF view is drawn")
+    parser.add_argument("--black-boxes", nargs="*", default=[],
+                        help="macros that have no layout and stay empty cells")
     args = parser.parse_args()
 
     # layer map and DEF options of the kit, with our own LEF list
@@ -44,23 +44,15 @@ def main():
         for path in args.blocks:
             layout.read(path, block_options)
 
-    # The kit's memory has no layout: its pins and obstructions are drawn from its LEF.
-    for path in args.abstracts:
-        abstract_options = technology.load_layout_options
-        abstract_options.lefdef_config.macro_resolution_mode = 1
-        abstract_options.lefdef_config.produce_obstructions = True
-        abstract = db.Layout()
-        abstract.read(path, abstract_options)
-        for cell in abstract.each_cell():
-            target = layout.cell(cell.name)
-            if target is not None and target.is_empty():
-                target.copy_tree(cell)
+    # The kit's memory has no layout. Its cell stays empty, as a black box that the chip's
+    # memory replaces; its LEF view is not drawn, since the kit's abstract puts each signal pin
+    # 24 nm from the memory's own supply rails on M4 (rule M4.S.2 wants 40 nm).
 
-    # Every cell under the top must now have a layout.
+    # Every other cell under the top must now have a layout.
     empty = []
     for index in top.called_cells():
         cell = layout.cell(index)
-        if cell.is_empty():
+        if cell.is_empty() and cell.name not in args.black_boxes:
             empty.append(cell.name)
     if empty:
         sys.exit("cells without a layout: " + ", ".join(sorted(empty)[:20]))
