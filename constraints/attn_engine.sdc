@@ -130,9 +130,10 @@ if {$mode eq "shift"} {
     set_input_delay {*}$ring -min 0 [get_ports ring_rst_n]
     set async_resets [get_ports tap_trst_n]
 } elseif {$mode eq "flow"} {
-    # As in func, but ring_rst_n arrives at the mean clock arrival, as in shift, so that the
-    # repair covers its removal checks there. rst_n stays as in func: in scan mode it reaches
-    # ld_ready through the reset bypass, and its removal in shift has room.
+    # As in func, but rst_n and ring_rst_n arrive at the mean clock arrival, as in shift, so that
+    # the repair covers their removal checks there (rst_n's removal at its synchronizer missed
+    # by 1.2 ps in shift at FF once the port was buffered). rst_n's hold to ld_ready, which it
+    # reaches through the reset bypass, is left out below: no 1 GHz cycle launches it.
     set_input_delay -clock clk 0 [get_ports rst_n]
     set_input_delay {*}$ring 0 [get_ports ring_rst_n]
     set async_resets [get_ports {rst_n ring_rst_n tap_trst_n}]
@@ -144,7 +145,8 @@ if {$mode eq "shift"} {
 set_input_delay -clock tck 0 [get_ports tap_trst_n]
 set_max_delay 1000 -ignore_clock_latency -from $async_resets
 if {$mode eq "flow"} {
-    set_false_path -hold -from [get_ports {rst_n tap_trst_n}]
+    set_false_path -hold -from [get_ports tap_trst_n]
+    set_false_path -hold -from [get_ports rst_n] -to [all_outputs]
 } else {
     set_false_path -hold -from $async_resets
 }

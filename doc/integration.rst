@@ -30,7 +30,12 @@ constraints/attn_engine.sdc       engine constraints, mode chosen by SIGNOFF_MOD
 constraints/attn_slice.sdc        slice constraints
 ================================= ==============================================
 
-The memories are the kit's ``fakeram_256x128``, whose Liberty is typical only.
+The memories are the kit's ``fakeram_256x128``, which has no layout: its cell
+stays empty in both GDS files, a black box at its LEF pins, and the chip's
+memory layout must be merged in its place. The kit's LEF view is not drawn into
+the GDS, since it puts each M4 signal pin 24 nm from the memory's own supply
+rails, closer than the 40 nm that rule M4.S.2 allows. The memory's Liberty is
+typical only.
 Every figure that depends on them (memory timing at SS and FF, memory power) is
 therefore an estimate, and the constraints give the memories twice the cells'
 derate.

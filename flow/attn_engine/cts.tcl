@@ -31,7 +31,7 @@ file mkdir $level_dir/reports
 report_clock_latency > $level_dir/reports/cts_latency.txt
 report_port_registers $level_dir/reports/cts_port_registers.txt $port_register_spread
 
-repair_design
+repair_design -slew_margin $slew_margin -max_wire_length $max_wire_length
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

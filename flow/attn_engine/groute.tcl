@@ -20,7 +20,7 @@ estimate_parasitics -global_routing
 report_timing_summary $level_dir/reports/groute_before_repair.txt
 
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $slew_margin -max_wire_length $max_wire_length
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

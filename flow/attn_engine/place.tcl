@@ -17,6 +17,10 @@ global_placement -density $place_density
 scan_enable_tree scan_en $scan_enable_leaf $scan_enable_branch $scan_enable_leaf_cell $scan_enable_branch_cell
 global_connect
 
+# A buffer at every port that switches, so that no port meets logic directly, whatever
+# synthesis and repair have left there (25 of the ld_data inputs did).
+buffer_ports -inputs -outputs
+
 global_placement -timing_driven -density $place_density
 
 # Timing-driven placement can pull a synchronizer's first stage towards the far domain that
@@ -36,7 +40,7 @@ foreach meta [[ord::get_db_block] getInsts] {
 source $flow_dir/attn_engine/scan.tcl
 
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $slew_margin
 repair_timing -setup
 detailed_placement
 

@@ -57,6 +57,12 @@ set port_register_spread 30
 # repair after the tree: the top's own paths are timed alone, so they need less hold in hand than
 # the slice's, and each ps of it costs about a thousand delay cells on the scan paths
 set setup_margin 10
+# Slew headroom kept by repair before routing, and the longest wire that repair leaves
+# unbuffered from the clock tree on. A 43 um scan hop on M5 from a lockup latch, which the flow's
+# extraction put at 0.21 ns of slew, read 0.33 ns against the limit of 0.32 at SS in the sign-off's
+# extraction of the same wire; of the engine's nets, 242 spanned over 40 um.
+set slew_margin 10
+set max_wire_length 35
 set hold_margin 3
 
 # placement
