@@ -118,10 +118,21 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
         string cat $number " " [expr {$place + $position}] " " $rest
     }]
 
-    # a buffer after the last flop drives the port
+    # a buffer after the last flop drives the port. The port's own buffer, which the placement
+    # put there while the port was still wired to the slice, goes with whatever net is left
+    # feeding it alone.
     set port_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
     foreach iterm [$port_net getITerms] {
+        set driver [$iterm getInst]
         $iterm disconnect
+        set input [$driver findITerm A]
+        if {[$iterm isOutputSignal] && $input ne "NULL" && [llength [$driver getITerms]] <= 4} {
+            set feed [$input getNet]
+            odb::dbInst_destroy $driver
+            if {$feed ne "NULL" && [llength [$feed getITerms]] == 0 && [llength [$feed getBTerms]] == 0} {
+                odb::dbNet_destroy $feed
+            }
+        }
     }
     set last [lindex $behind end 0]
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $scan_output_cell] "scan_out_buffer_$chain"]

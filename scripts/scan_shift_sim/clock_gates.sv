@@ -77,3 +77,64 @@ endmodule
 module ICGx8DC_ASAP7_75t_SL (input CLK, input ENA, input SE, output GCLK);
   asap7_clock_gate gate (.CLK(CLK), .ENA(ENA), .SE(SE), .GCLK(GCLK));
 endmodule
+
+// the other sizes of the kit's clock gate, which repair may choose
+module ICGx1_ASAP7_75t_R (input CLK, input ENA, input SE, output GCLK);
+  asap7_clock_gate gate (.CLK(CLK), .ENA(ENA), .SE(SE), .GCLK(GCLK));
+endmodule
+
+module ICGx1_ASAP7_75t_L (input CLK, input ENA, input SE, output GCLK);
+  asap7_clock_gate gate (.CLK(CLK), .ENA(ENA), .SE(SE), .GCLK(GCLK));
+endmodule
+
+module ICGx1_ASAP7_75t_SL (input CLK, input ENA, input SE, output GCLK);
+  asap7_clock_gate gate (.CLK(CLK), .ENA(ENA), .SE(SE), .GCLK(GCLK));
+endmodule
+
+module ICGx2p67DC_ASAP7_75t_R (input CLK, input ENA, input SE, output GCLK);
+  asap7_clock_gate gate (.CLK(CLK), .ENA(ENA), .SE(SE), .GCLK(GCLK));
+endmodule
+
+module ICGx2p67DC_ASAP7_75t_L (input CLK, input ENA, input SE, output GCLK);
+  asap7_clock_gate gate (.CLK(CLK), .ENA(ENA), .SE(SE), .GCLK(GCLK));
+endmodule
+
+module ICGx2p67DC_ASAP7_75t_SL (input CLK, input ENA, input SE, output GCLK);
+  asap7_clock_gate gate (.CLK(CLK), .ENA(ENA), .SE(SE), .GCLK(GCLK));
+endmodule
+
+module ICGx4DC_ASAP7_75t_R (input CLK, input ENA, input SE, output GCLK);
+  asap7_clock_gate gate (.CLK(CLK), .ENA(ENA), .SE(SE), .GCLK(GCLK));
+endmodule
+
+module ICGx4DC_ASAP7_75t_L (input CLK, input ENA, input SE, output GCLK);
+  asap7_clock_gate gate (.CLK(CLK), .ENA(ENA), .SE(SE), .GCLK(GCLK));
+endmodule
+
+module ICGx4DC_ASAP7_75t_SL (input CLK, input ENA, input SE, output GCLK);
+  asap7_clock_gate gate (.CLK(CLK), .ENA(ENA), .SE(SE), .GCLK(GCLK));
+endmodule
+
+module ICGx5p33DC_ASAP7_75t_R (input CLK, input ENA, input SE, output GCLK);
+  asap7_clock_gate gate (.CLK(CLK), .ENA(ENA), .SE(SE), .GCLK(GCLK));
+endmodule
+
+module ICGx5p33DC_ASAP7_75t_L (input CLK, input ENA, input SE, output GCLK);
+  asap7_clock_gate gate (.CLK(CLK), .ENA(ENA), .SE(SE), .GCLK(GCLK));
+endmodule
+
+module ICGx5p33DC_ASAP7_75t_SL (input CLK, input ENA, input SE, output GCLK);
+  asap7_clock_gate gate (.CLK(CLK), .ENA(ENA), .SE(SE), .GCLK(GCLK));
+endmodule
+
+module ICGx6p67DC_ASAP7_75t_R (input CLK, input ENA, input SE, output GCLK);
+  asap7_clock_gate gate (.CLK(CLK), .ENA(ENA), .SE(SE), .GCLK(GCLK));
+endmodule
+
+module ICGx6p67DC_ASAP7_75t_L (input CLK, input ENA, input SE, output GCLK);
+  asap7_clock_gate gate (.CLK(CLK), .ENA(ENA), .SE(SE), .GCLK(GCLK));
+endmodule
+
+module ICGx6p67DC_ASAP7_75t_SL (input CLK, input ENA, input SE, output GCLK);
+  asap7_clock_gate gate (.CLK(CLK), .ENA(ENA), .SE(SE), .GCLK(GCLK));
+endmodule
