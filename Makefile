@@ -138,7 +138,8 @@ route-slice: $(SLICE)/route.odb
 final-slice: $(SLICE)/final.gds $(SLICE)/reports/final_timing.txt $(SLICE_VIEWS) $(SLICE)/scan_chains.txt
 
 # engine, with the routed slice as a hardened block
-ENGINE_FLOW := flow/common.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/attn_engine/setup.tcl
+ENGINE_FLOW := flow/common.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/attn_engine/setup.tcl \
+               flow/attn_engine/lockups.tcl
 
 $(ENGINE)/synth.stamp: $(RTL) $(SLICE_VIEWS) constraints/attn_engine.sdc $(SYNTH_SCRIPT) tools/tools.mk FORCE
 	$(call stamp,$(SLOW_LIBS) $(SYNTH_DONT_USE))

@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] .. common.tcl]
 source $flow_dir/attn_engine/setup.tcl
+source $flow_dir/attn_engine/lockups.tcl
 source $flow_dir/scan_stitch.tcl
 
 read_libraries [list $block_dir/attn_slice.lef] [list $block_dir/attn_slice_%s.lib] {ss ff}
@@ -36,6 +37,7 @@ repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 scan_guard_hops $scan_hop_guard
+scan_lockups_beside_launch $lockup_reach
 detailed_placement
 check_placement -verbose
 

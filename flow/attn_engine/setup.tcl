@@ -63,6 +63,8 @@ set setup_margin 10
 # extraction of the same wire; of the engine's nets, 242 spanned over 40 um.
 set slew_margin 10
 set max_wire_length 35
+# farthest a lockup latch may stand from the flop that launches into it, once the tree is built
+set lockup_reach 10.0
 set hold_margin 3
 
 # placement
