@@ -66,8 +66,8 @@ covers it. Bench runs are named by their ``+test`` argument.
        less than derate alone takes on its branches.
      - medium
      - 60 ps planned in the slice and 40 ps for the top's tree.
-     - skew script on flat timing: 29.1 ps in a slice, 59.7 ps engine-wide
-       (commit 89f2b98)
+     - skew script on flat timing (``make flat-timing``): 28.3 ps in each
+       slice, 41.8 ps engine-wide at SS (commit 68dd85f)
    * - R9
      - About 6,000 scan flops leave an impossible area for the other cells in
        a 120 by 240 um slice at 52%.
@@ -80,8 +80,9 @@ covers it. Bench runs are named by their ``+test`` argument.
        if insertion is charged to the port budget.
      - medium
      - Budgets count from the mean arrival; port registers within 30 ps of it.
-     - sign-off clocks and slack checks (slice: pass); port registers within
-       4.6 ps of the mean arrival
+     - sign-off clocks and slack checks (slice: pass in its whole run,
+       runs/17); port registers within 3.1 ps (slice) and 9.9 ps (engine) of
+       the mean arrival (tree reports, commit 68dd85f)
    * - X1
      - The matrix engine leaves reset two cycles before the core and sends its
        first credits while the core still ignores them; they are never sent

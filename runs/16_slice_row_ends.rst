@@ -44,17 +44,17 @@ Own IR check on the rebuilt slice (``build/attn_slice/reports/ir_drop.txt``)::
 The worst VDD pin is now a memory's own supply pin, at either load, since each active memory
 counts the same 3 mW in both windows.
 
-==================================  ==============  ==============
-figure (slice, final)               commit 5375778  this layout
-==================================  ==============  ==============
-own IR, VDD / VSS                   0.804 / 0.657 % 0.439 / 0.366 %
-setup at SS, every mode but shift   +33.3 ps        +31.0 ps
-hold at FF, every mode              +12.1 ps        +12.0 ps
-cell area                           7,316.6 um2     7,419.2 um2
-utilization                         53.3 %          53.6 %
-SLVT cells                          12.3 %          12.5 %
-router violations, antennas         0, 0            0, 0
-==================================  ==============  ==============
+=================================  ===============  ===============
+figure (slice, final)              commit 5375778   this layout
+=================================  ===============  ===============
+own IR, VDD / VSS                  0.804 / 0.657 %  0.439 / 0.366 %
+setup at SS, every mode but shift  +33.3 ps         +31.0 ps
+hold at FF, every mode             +12.1 ps         +12.0 ps
+cell area                          7,316.6 um2      7,419.2 um2
+utilization                        53.3 %           53.6 %
+SLVT cells                         12.3 %           12.5 %
+router violations, antennas        0, 0             0, 0
+=================================  ===============  ===============
 
 The engine, rebuilt on the new slice views, closes at -0.0 ps setup at SS (the scan entry
 latches' borrowed time) and +4.3 ps hold at FF in every mode, and its scan check passes.

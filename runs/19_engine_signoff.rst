@@ -92,3 +92,62 @@ the platform's RC settings, reads 1.68% at 1.25 times; the two have not been rec
 A trial with M8 every 25 um at 2.0 um (in place of every 50 um at 1.6 um) did not reach routing:
 global routing then found signal layers closed in places, left an overflow of 740 and missed setup
 by 43.8 ps, and the trial was dropped. The item stays open in ``signoff/pending``.
+
+Run on commit 68dd85f
+---------------------
+
+``signoff run signoff/attn_engine.toml --record -j 12`` on the layout of commit 68dd85f (lockup
+latches on their launching flops' leaves) took 47 minutes. The pending list held the ir row alone.
+Check lines and verdict, notes left out::
+
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  size         2 of 2 items passed, 41 s
+    PASS  structure    7 of 7 items passed, 42 s
+    PASS  bench        16 of 16 items passed, 80 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  design       14 of 14 items passed, 101 s
+    PASS  coverage     3 of 3 items passed, 130 s
+    PASS  equiv        6 of 6 items passed, 176 s
+    PASS  crossings    14 of 14 items passed, 196 s
+    PASS  grid         7 of 7 items passed, 274 s
+    PASS  rtl          6 of 6 items passed, 372 s
+    PASS  gatesim      22 of 22 items passed, 373 s
+    PASS  placement    4 of 4 items passed, 869 s
+    PASS  lvs          7 of 7 items passed, 876 s
+    PASS  mutants      2 of 2 items passed, 999 s
+    PASS  parasitics   3 of 3 items passed, 1523 s
+    PASS  electrical   25 of 25 items passed, 1524 s
+    PASS  slack        87 of 87 items passed, 1526 s
+    PASS  corners      17 of 17 items passed, 1526 s
+    PASS  drc          3 of 3 items passed, 2144 s
+    PASS  exceptions   3 of 3 items passed, 2321 s
+    PASS  clocks       44 of 44 items passed, 2322 s
+    PASS  constrained  33 of 33 items passed, 2322 s
+    PASS  sdc          44 of 44 items passed, 2324 s
+    PASS  macros       11 of 11 items passed, 2326 s
+    PASS  routing      6 of 6 items passed, 2458 s
+    PASS  power        5 of 5 items passed, 2530 s
+    OPEN  ir           1 of 2 items passed, 2830 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+
+    SIGNOFF OPEN attn_engine (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
+
+The open item::
+
+    fail drop/VDD: 2.4703 % (at most 1.92), 17.3 mV at u_slice2 (357.54, 177.577)
+
+Figures of the run (``runs/signoff.csv``, written by ``--record``)::
+
+    figures: bench_fwd_row_cycles=1024 bench_bwd_row_cycles=2048 synth_cells=20890 
+    die_area_um2=2.089e+05 core_area_um2=2.0681e+05 cell_area_um2=6063.1 wire_length_um=7.5593e+05 
+    power_mw=200.91 period_ns=1 setup_slack_ns=0 hold_slack_ns=0.004036 timed_endpoints=85939 
+    exceptions=7 excepted_endpoints=726 max_delays_ns=1
+
+clocks now passes all its items, the latches' clock pins included. levels passed on the slice's
+whole run of runs/17, whose GDS and RTL are the ones merged here. The engine is not signed off:
+the drop on VDD stays open.

@@ -19,3 +19,4 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 16_slice_row_ends,2026-12-21,attn_slice,final,31.0,0.0,12.0,0,0,7419.2,straps at row ends beside the memories; own IR 0.439% VDD and 0.366% VSS against 0.6% (0.804/0.657 before)
 17_slice_signoff,2026-12-21,attn_slice,signoff,35.3,0.0,11.8,0,0,7419.2,whole sign-off run: SIGNOFF PASS (27 passed); GDS with the memory as an empty black box
 18_engine_electrical,2026-12-21,attn_engine,final,-0.0,0.0,4.5,0,0,6101.6,every port buffered; repair keeps 10% slew margin and cuts wires over 35 um; rst_n removal repaired in flow mode; hold cells 6.33%
+19_engine_signoff,2026-12-21,attn_engine,signoff,0.0,0.0,4.0,0,0,6063.1,whole sign-off run on 68dd85f: SIGNOFF OPEN (28 passed; ir open at 2.47% VDD against 1.92%)
