@@ -2,7 +2,7 @@
 package attn_pkg;
 
   // array size
-  parameter int ARRAY_WIDTH = 16;
+  parameter int ARRAY_WIDTH = 8;
   localparam int ELEMENTS = 64;
   localparam int GROUPS = ELEMENTS / ARRAY_WIDTH;
   localparam int GROUP_BITS = ARRAY_WIDTH * 8;

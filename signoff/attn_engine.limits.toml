@@ -99,11 +99,18 @@ ir_drop_pct = 1.92             # the top's 2.4% share of 3%, at 1.0 times the lo
 top_layer = "M7"
 top_supply_layer = "M9"
 
-# throughput: steady-state cycles a query row with 1,024 keys, printed by the workload run
+# throughput at ARRAY_WIDTH 8: steady-state cycles a query row with 1,024 keys, printed by the
+# workload run; the requirements scale the 1,024 and 2,048 cycles of width 16 in proportion
 [[goal]]
 figure = "bench_fwd_row_cycles"
-max = 1024
+max = 2048
 
 [[goal]]
 figure = "bench_bwd_row_cycles"
-max = 2048
+max = 4096
+
+# outline at ARRAY_WIDTH 8: the slice's outline plus a 46 um south strip and a 10 um channel in
+# height, twice that in width (about 198,000 um2), with 3% allowance
+[[goal]]
+figure = "die_area_um2"
+max = 203000

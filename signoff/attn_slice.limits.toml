@@ -22,3 +22,9 @@ ir_drop_pct = 0.48             # the slice's 0.6% share of 3%, at 1.0 times the 
 [routing]
 top_layer = "M6"
 top_supply_layer = "M6"
+
+# outline at ARRAY_WIDTH 8: 11,236 um2 of memories and about 5,760 um2 of cells at 52%
+# utilization, 1:2, with the core margins (about 33,500 um2), with 3% allowance
+[[goal]]
+figure = "die_area_um2"
+max = 34500

@@ -5,8 +5,9 @@ set level_dir $env(LEVEL_DIR)
 set sdc $root_dir/constraints/attn_slice.sdc
 
 # outline: a 1:2 portrait core in which cells, taps and the eight macros fill 52%
-# Cell area: 5,508 um2 from the first synthesis, 6,250 with scan flops, and 10% for repair and taps.
-set cell_area_planned 7000
+# Cell area at ARRAY_WIDTH 8: 4,442 um2 from the first synthesis (27,673 cells, 9,450 registers),
+# 5,131 with scan flops (0.0729 um2 more a flop), and 10% for repair and taps.
+set cell_area_planned 5650
 set utilization_target 0.52
 set macro_width 16.72
 set macro_height 84.0
