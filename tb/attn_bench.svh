@@ -299,5 +299,6 @@ class attn_bench;
   endtask
 
   `include "attn_runs.svh"
+  `include "attn_width_review.svh"
 
 endclass

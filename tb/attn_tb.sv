@@ -194,6 +194,7 @@ module attn_tb;
       "ring": bench.run_ring();
       "golden": bench.run_golden();
       "random": bench.run_random();
+      "width": bench.run_width();
       default: error($sformatf("no test named %s", test_name));
     endcase
 
