@@ -22,24 +22,32 @@ Data flow
 
 A key row of 64 FP8 values is 512 bits. Key k is kept in slice k mod 4 at slice
 address k div 4, so every slice stays busy for any key count from 1 to 1,024.
-Each slice holds K and V in four 256x128 macros each, and element group g
-(elements 16g to 16g+15) of every key lives in macro g at the key's address. A
-load beat therefore writes all four macros of one store in one cycle, and
-computing reads one macro a cycle.
+Each slice holds K and V in four 256x128 macros each, and macro m holds
+elements 16m to 16m+15 of every key at the key's address. A load beat
+therefore writes all four macros of one store in one cycle.
+
+The array multiplies ARRAY_WIDTH = 8 element pairs a cycle, so a row is
+handled in G = 64 / ARRAY_WIDTH = 8 groups, group g holding elements 8g to
+8g+7. The width was planned at 16 and set to 8 after the first synthesis
+(runs/00). A group is half a macro word, the low half for an even g and the
+high half for an odd g. The slice reads macro g div 2 for the even group only
+and takes the odd group from the same read, which the collar's read register
+holds until the next read of that macro. Each store therefore reads one macro
+every other cycle during a pass.
 
 The top holds 128 query rows (E4M3) and 128 output-gradient rows (E5M2) in two
-macros each. During a pass it reads one 128-bit group of the current query row
-each cycle and broadcasts it on the row bus, together with a slot strobe. A
-slot is one key per slice. The slice multiplies the group with the matching
-group of its key and sums the products over G = 64 / ARRAY_WIDTH cycles (four
-at the planned width of 16). The slice has no key loop of its own: it advances
-one slot per strobe, so the top alone decides the order and the pace.
+macros each. During a pass it reads one 64-bit group of the current query row
+each cycle (half of a 128-bit macro word) and broadcasts it on the row bus,
+together with a slot strobe. A slot is one key per slice. The slice multiplies
+the group with the matching group of its key and sums the products over the G
+cycles of the slot. The slice has no key loop of its own: it advances one slot
+per strobe, so the top alone decides the order and the pace.
 
 ================== ============================================================
 Unit               Function
 ================== ============================================================
 kv_store           K and V stores, eight macros behind BIST collars; read data
-                   is registered once before use
+                   is registered once before use and serves two groups
 score_array        ARRAY_WIDTH FP8 products a cycle, exact fixed-point sum,
                    accumulated over G cycles into one 57-bit score
 sigmoid_unit       x = s·2^scale + bias and the piecewise-linear sigmoid
@@ -71,11 +79,14 @@ lower bound of 64 exists because the drain sends one sum a cycle: a row must not
 end before the previous row's 64 sums have left the drain register. Backward, a
 slot takes 2G cycles (q·k, then dO·v) and a row 2G·ceil(N/4) cycles.
 
-With 1,024 keys at ARRAY_WIDTH 16 the interval between rows is therefore 1,024
-cycles forward and 2,048 backward. This steady-state interval is the
-throughput figure; the testbench's workload run measures it between the first
-output beats of consecutive rows of an 8-row pass. With N = 4, a forward row
-still lasts 64 cycles, so short rows run at one row per 64 cycles.
+With 1,024 keys at ARRAY_WIDTH 8 the interval between rows is therefore 2,048
+cycles forward and 4,096 backward. The requirements give 1,024 and 2,048 for
+the planned width of 16 and scale them in proportion to the width. This
+steady-state interval is the throughput figure; the testbench's workload run
+measures it between the first output beats of consecutive rows of an 8-row
+pass. A forward row of up to 32 keys still lasts 64 cycles, so short rows run
+at one row per 64 cycles. For example 29 to 32 keys fill exactly 64 cycles
+with slots, and 33 keys take 72.
 
 The fill is the time from the cycle in which the pass command is accepted to
 the first beat on the link, with credits available:
@@ -83,19 +94,22 @@ the first beat on the link, with credits available:
 =============================== =================================================
 Pass                            First beat after the command
 =============================== =================================================
-forward, N = 1,024              1,089 cycles (the first row's 1,024 cycles, then
-                                the drain and the reduction)
-forward, N = 1 to 64            71 to 131 cycles
-backward, N of 16 or more       85 cycles
-backward, N of 4 or less        59 cycles
+forward, N = 1,024              2,113 to 2,116 cycles (the first row's 2,048
+                                cycles, then the drain and the reduction)
+forward, N = 1                  73 to 76 cycles
+forward, N = 32                 129 to 132 cycles
+backward, N of 16 or more       119 to 122 cycles
+backward, N of 4 or less        71 to 74 cycles
 =============================== =================================================
 
 Of these, the top takes 19 to 22 cycles from the command to the first slot
 strobe at the slices (14 to 18 of them fetch SCALE and BIAS from the ring
-domain), the slice 34 cycles from a slot strobe to its dS and 22 cycles from
-a row's last strobe to its first partial sum, and the top 28 cycles from the
-first partial sum to the first beat. After a core reset, the first pass waits
-up to 32 more cycles (``doc/interface.rst``).
+domain). The slice takes 46 cycles from a slot strobe to its dS and 26 cycles
+from a row's last strobe to its first partial sum. The top then takes 28
+cycles from the first partial sum to the first beat, and 6 cycles from the dS
+that completes a beat to that beat. A forward pass of N keys thus gives its
+first beat 73 to 76 cycles plus 8·(ceil(N/4) − 1) after the command. After a
+core reset, the first pass waits up to 32 more cycles (``doc/interface.rst``).
 
 The link can stop the engine. The sequencer issues keys in groups of 16 (four
 slots, which make one dS beat) and holds a group back while the beats already
@@ -324,22 +338,32 @@ names the failing instance.
 Floorplan
 ---------
 
-The slice holds about 6,000 flops (running sums, drain register, row bus and
-read registers, pipeline), which take about 2,200 um² as scan flops. With the
-rest of its 27,000 cells and 10% for repair we expect about 4,600 um² of cells
-beside eight macros of 16.72 by 84 um (11,236 um²). At 52% utilization that is
-about 30,500 um², so a 1:2 outline of about 123 by 247 um. The macros stand
-upright in two rows of four in the northern part, mirrored in pairs so that two
-pin columns share one channel, and the logic fills the southern part next to
-the slice's pins. The first synthesis sets the real size; the run records give
-the numbers that were used.
+The slice's size comes from its first synthesis at ARRAY_WIDTH 8: 27,673
+cells and 4,442 um² of logic, against the estimate of 27,000 cells. Of these,
+9,450 are registers (running sums, drain register, row bus, write and read
+registers, pipeline), where the plan had expected about 6,000. Every register
+becomes a scan flop, and SDFH is 0.0729 um² larger than DFFHQN, which gives
+5,131 um². With 10% for repair we plan 5,650 um² of cells beside eight macros
+of 16.72 by 84 um (11,236 um²). At 52% utilization that is 32,480 um², so a
+1:2 core of 127.44 by 254.88 um on the site and row grid, and a die of 129.60
+by 257.04 um with the 1.08 um margin. The macros stand upright in two rows of
+four in the northern part, mirrored in pairs so that two pin columns share one
+channel, and the logic fills the southern part next to the slice's pins.
 
-Four portrait slices side by side already make a 2:1 rectangle, so the top
-needs both a south strip of height h and an east column of width w. With
-slices of width a and height b and channels of width c, the engine is
-4a + 4c + w wide and b + c + h high, and 2:1 gives w = 2h − 2c. With a = 123.4,
-b = 246.8, c = 10 and h = 46 um, w = 72 um and the engine is about 606 by
-303 um.
+The top synthesized to about 21,000 cells (20,898 at its last synthesis), and
+that measured count is its planned size in place of the estimate of 16,000.
+The engine then holds about 131,500 cells against the estimate of 124,000
+(162,800 at the width of 16).
+
+Four portrait slices side by side already make nearly a 2:1 rectangle, so the
+top needs both a south strip of height h and an east column of width w. With
+slice dies of width a and height b and channels of width c, the engine is
+4a + 4c + w wide and b + c + h high, and for a slice of exactly 1:2 the ratio
+2:1 would give w = 2h − 2c. With a = 129.60, b = 257.04, c = 10 and h = 46 um,
+the height is 313.2 um on the row grid and the width 626.4 um. Because the
+margin is added on every side, the slice die is 1.08 um wider than half its
+height, and the four slices together take about 4 um from the east column,
+which is 68 um wide rather than 72 um.
 
 The south strip's height is set by its wiring. It carries the 512-bit row bus
 and the eastward buses (four partial buses of 36 bits, four score-gradient
@@ -350,19 +374,24 @@ and dO macros in two upright columns, the reduction and the link, and at its
 north end the ring node, the TAP and the BIST controller. Its density is low,
 which the two fixed aspect ratios force.
 
-The RTL was frozen at commit 27e40a4, and the outline with it. Two changes
-followed, each for a finding of the sign-off runs that the run records give: the reset
-synchronizer builds its scan bypass from two kept terms, because synthesis had
-merged it into the logic behind it, and the engine holds the lockup latches at
-the slices' scan inputs, which the equivalence checks compare with the RTL. The first
-synthesis gave 5,484 um² of slice logic, about 6,250 um² with scan flops and
-7,000 um² with room for repair, which at 52% fixes the outlines below.
+The RTL was frozen at commit 27e40a4 with ARRAY_WIDTH 16, and the outline with
+it. Two changes followed, each for a finding of the sign-off runs that the run
+records give: the reset synchronizer builds its scan bypass from two kept
+terms, because synthesis had merged it into the logic behind it, and the
+engine holds the lockup latches at the slices' scan inputs, which the
+equivalence checks compare with the RTL. The array width was then set to 8
+(commit ea1dcd8), which shrinks the slice and both outlines. At the width of
+16 the slice die was 134.57 by 267.03 um and the engine die 646.38 by 323.19
+um, from 7,000 um² of planned slice cells.
+
+The outlines at ARRAY_WIDTH 8 follow from the figures above. They are still to
+be confirmed by the floorplan runs of both levels at this width.
 
 =========== ======================== ========================
 Level       Die                      Core
 =========== ======================== ========================
-attn_slice  134.57 by 267.03 um      132.41 by 264.87 um
-attn_engine 646.38 by 323.19 um      644.22 by 321.03 um
+attn_slice  129.60 by 257.04 um      127.44 by 254.88 um
+attn_engine 626.40 by 313.20 um      624.24 by 311.04 um
 =========== ======================== ========================
 
 Slices route on M1 to M6 and bring their supply pins out on M6. The top routes
@@ -410,5 +439,6 @@ the budget's load:
   voltage file that cannot be read fails the check. ``make ir-bad`` runs the
   slice at ten times its load and must see the check fail by its limit.
 
-Both levels pass: the slice with 0.439% VDD and 0.366% VSS (runs/16), the
-engine with 1.69% and 1.64% (runs/15, measured on the slice before runs/16).
+At ARRAY_WIDTH 16 both levels passed: the slice with 0.439% VDD and 0.366%
+VSS (runs/16), the engine with 1.69% and 1.64% (runs/15, measured on the slice
+before runs/16). The check has not yet been run on the layouts at width 8.
