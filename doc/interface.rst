@@ -208,8 +208,8 @@ Map bits   Macros
 [35:32]    top: Q0, Q1, dO0, dO1
 ========== ============================================================
 
-A K or V store holds element group g (elements 16g to 16g+15) in macro g. The
-map names the failing instance, for example bit 13 is slice 1, V1.
+A K or V store holds elements 16m to 16m+15 of every row in macro m. The map
+names the failing instance, for example bit 13 is slice 1, V1.
 
 Resets
 ------
@@ -259,7 +259,7 @@ rb_load         in  1     load write for this slice
 rb_store        in  1     0 K store, 1 V store
 rb_addr         in  8     slice address (key div 4)
 rb_data         in  512   load row, or during a pass the query or dO group in
-                          the low 128 bits
+                          the low 8·ARRAY_WIDTH bits (64 bits)
 rb_slot         in  1     slot strobe
 rb_key_valid    in  1     with rb_slot: this slice holds a key in the slot
 rb_row_end      in  1     with rb_slot: last slot of the row
@@ -284,11 +284,11 @@ scan_in         in  10    chain inputs
 scan_out        out 10    chain outputs
 =============== === ===== ========================================================
 
-During a pass a slot lasts G = 64 / ARRAY_WIDTH cycles forward (4) and 2G
-backward (8). The cycle with ``rb_slot`` high is cycle 0 of the slot. In cycles
-0 to G-1, ``rb_data`` holds query group g = 0 to G-1 (elements 16g to 16g+15 at
-ARRAY_WIDTH 16). Backward, cycles G to 2G-1 hold dO groups 0 to G-1. A slice
-follows the strobes and has no key loop of its own. It sends a row's 64 sums
-on the partial bus after its last slot, and one ``sg_data`` per backward slot,
-each a fixed number of cycles after the strobe, so the four slices stay in
-step.
+During a pass a slot lasts G = 64 / ARRAY_WIDTH cycles forward (8 at
+ARRAY_WIDTH 8) and 2G backward (16). The cycle with ``rb_slot`` high is cycle 0
+of the slot. In cycles 0 to G-1, ``rb_data`` holds query group g = 0 to G-1
+(elements 8g to 8g+7 at ARRAY_WIDTH 8). Backward, cycles G to 2G-1 hold dO
+groups 0 to G-1. A slice follows the strobes and has no key loop of its own.
+It sends a row's 64 sums on the partial bus after its last slot, and one
+``sg_data`` per backward slot, each a fixed number of cycles after the strobe,
+so the four slices stay in step (the specification gives the latencies).
