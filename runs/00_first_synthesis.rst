@@ -22,9 +22,10 @@ from the slot length (64 / ARRAY_WIDTH cycles forward), as the top's own
 smoke runs at those widths showed.
 
 Width 8 comes nearest the slice estimate of 27,000 cells, but its rows take
-2,048 and 4,096 cycles, twice the required 1,024 and 2,048. Only 16 and 32
-meet the throughput, and 16 is the nearer of the two, so the design stays at
-16. The top's count hardly moves with the width.
+2,048 and 4,096 cycles, twice the 1,024 and 2,048 that the requirements give
+for 16. Reading those as fixed, only 16 and 32 met the throughput, and 16 is
+the nearer of the two, so the design first stayed at 16 and every later run
+record up to runs/19 is at 16. The top's count hardly moves with the width.
 
 Both levels are over their estimates at 16: the slice by 31% and the top by
 33%. The registers explain most of it. The slice has 10,400 flops against the
@@ -36,12 +37,28 @@ check allows 1.5 times the locked counts (54,000 and 32,000), so neither is
 near that bar, but the floorplan was sized from these numbers and not from
 the plan's (see the placement record).
 
+The width is now 8 (commit ea1dcd8). The requirements accept 8 to 32 with the
+throughput scaling in proportion, so 2,048 and 4,096 cycles are what they ask
+of a width of 8, and 8 is the width that comes nearest the size estimates: a
+slice of 27,673 cells against 27,000, and an engine of about 131,500 cells
+against 124,000, where 16 gives 35,410 and about 162,800. The workload run at 8
+measures the intervals directly:
+
+.. code-block:: text
+
+   workload   pass   FIGURE fwd_row_cycles 2048 FIGURE bwd_row_cycles 4096
+
+The slice's outline and the engine's follow from the figures at 8 as the
+specification derives them (4,442 um² of logic, 5,131 um² with scan flops,
+5,650 um² planned). No later run record is at 8 yet.
+
 First placement
 ---------------
 
-Both levels were then placed on their floorplans with scan flops swapped in,
-and timed at SS with the 5% derate and the uncertainty, with estimated wires
-(the engine with the slice's placement-stage abstract):
+At the width of 16, both levels were then placed on their floorplans with
+scan flops swapped in, and timed at SS with the 5% derate and the
+uncertainty, with estimated wires (the engine with the slice's
+placement-stage abstract):
 
 ========= =============== ===============
 Mode      Slice WNS       Engine WNS
