@@ -3,9 +3,13 @@ Design review
 
 The plan was reviewed against the requirements alone before any design work,
 by working concrete cases through it, and the plan was changed for every fault
-found. A second reading of the plan added the cases X1 to X3. Each row names
-the failing case, its severity, the fix, and the testbench run or flow run that
-covers it. Bench runs are named by their ``+test`` argument.
+found. A second reading of the plan added the cases X1 to X3. Both were worked
+at the planned array width of 16. When the width was set to 8, the cases R1,
+R2, R4 and R5, the memory read pattern, the slice's pipeline constants and the
+sizes were worked again through the specification and the RTL at the new
+width, as rows W1 to W8. Each row names the failing case, its severity, the
+fix or the reason for none, and the testbench run or flow run that covers it.
+Bench runs are named by their ``+test`` argument.
 
 .. list-table::
    :header-rows: 1
@@ -17,11 +21,13 @@ covers it. Bench runs are named by their ``+test`` argument.
      - Fix
      - Covered by
    * - R1
-     - Forward pass with N = 4, 16 or 49 keys: rows end every 4 to 52 cycles
-       while the drain needs 64 cycles, so the next row overwrites unsent sums.
+     - Forward pass with N = 4, 16 or 49 keys at width 16: rows end every 4 to
+       52 cycles while the drain needs 64 cycles, so the next row overwrites
+       unsent sums.
      - high
      - A forward row lasts max(G·ceil(N/4), 64) cycles.
-     - ``keys`` (N = 1, 4, 5, 60, 61, 64, 197, 1,023, 1,024; 1 and 128 rows)
+     - ``keys`` (N = 1, 4, 5, 60, 61, 64, 197, 1,023, 1,024; 1 and 128 rows);
+       ``width`` at the bound of width 8 (W1)
    * - R2
      - The matrix engine withholds credits mid-row. Beats of a row checked
        only at row issue overflow the FIFO; slices with their own key loop
@@ -38,10 +44,12 @@ covers it. Bench runs are named by their ``+test`` argument.
        for an idle load path; ld_ready low while BIST runs.
      - ``bist``
    * - R4
-     - An 8-row pass cannot reach 1,032 cycles a row with the fill included.
+     - An 8-row pass at width 16 cannot reach 1,032 cycles a row with the fill
+       included.
      - medium
      - The throughput figure is the steady-state interval between rows.
-     - ``workload`` (FIGURE fwd_row_cycles, bwd_row_cycles)
+     - ``workload`` (FIGURE fwd_row_cycles, bwd_row_cycles: 2,048 and 4,096
+       at width 8)
    * - R5
      - The last Q beat at t is written at t+2 and t+3, while a pass command at
        t+1 reads the same single-port macro.
@@ -105,3 +113,87 @@ covers it. Bench runs are named by their ``+test`` argument.
      - TAP state, instruction and request reset asynchronously by tap_trst_n.
      - ``bist`` (TAP reset with TCK stopped, then IDCODE at once and the
        request cleared)
+   * - W1
+     - R1 at width 8. Forward rows of 29 to 32 keys fill exactly the 64 cycles
+       of the drain with slots, and 33 keys give the first longer row, while
+       the ``keys`` run's 60, 61 and 64 no longer reach the bound. Group g is
+       copied at cycle C+g and sum 8g+l leaves at C+1+8g+l, before the next
+       copy at C+64+g or later.
+     - none
+     - No fault. The new bound gets its own counts.
+     - ``width`` (N = 5, 29, 32, 33, six rows each: every row interval 64,
+       64, 64 and 72 forward, 32, 128, 128 and 144 backward, results against
+       the model)
+   * - W2
+     - R2 at width 8. A forward row's four beats leave about 160 cycles after
+       its first group, so with 64-cycle rows three rows (12 beats) are
+       reserved at once and a fourth still fits the 16-beat FIFO. Backward, a
+       group of four slots and its beat take 64 cycles.
+     - none
+     - No fault. The room check counts beats, not cycles.
+     - ``credits`` (16 beats against 16 credits, withholding in both modes);
+       ``width`` (no stall at 64-cycle rows)
+   * - W3
+     - R4 at width 8. Rows of 1,024 keys take 2,048 and 4,096 cycles, twice
+       the figures at 16. The fill that the specification stated was the
+       width-16 value (1,089 cycles forward at 1,024 keys, 85 backward)
+       against 2,113 and 119 to 121 measured.
+     - low
+     - The requirements scale the row interval with the width, and the locked
+       limits hold 2,048 and 4,096. The specification now states the fill at
+       width 8, with the slice's 46 cycles from strobe to dS and 26 from the
+       last strobe to the first sum.
+     - ``workload`` (FIGURE 2048 and 4096); ``width`` (first beat of five
+       passes within the stated ranges)
+   * - W4
+     - R5 at width 8. With 64-bit groups the pass's first two reads both go
+       to Q0 at address 2·row, the word that the last Q beat writes into both
+       Q macros two cycles after it is taken (and 2·row+1 a cycle later).
+     - none
+     - No fault. The pass still waits for the empty load path, which does not
+       depend on the width.
+     - ``special`` (last Q and last dO beat each followed at once by the pass
+       command)
+   * - W5
+     - Memory read pattern at width 8. A K or V macro is read for the even
+       group only, and the odd group comes from the collar's read register,
+       which loads only in the cycle after a read. A read of that macro
+       between the two groups, or the wrong half, would corrupt every odd
+       group. The next read of macro m is group 2m of the next slot, G cycles
+       later. Forward K reads and the weight follower's V reads, 18 cycles
+       behind, use different macros, and backward reads K and V in turn. The
+       Q store reads one macro a cycle and never meets a write.
+     - none
+     - No fault and no bank conflict.
+     - ``golden`` and ``random-1`` to ``random-3`` (every element random,
+       results bit for bit); ``special`` (a NaN V element in each of the eight
+       lanes, in even and odd groups)
+   * - W6
+     - Pipeline constants at width 8: P_READY 21, DP_READY 23, GRAD_START 24
+       (the gain, three cycles behind the slot's p, and the held dP meet) and
+       DP_HOLD_DEPTH 1, since the next dP comes 16 cycles later. The score
+       tree stays one stage (eight lanes to four rows, six with the
+       accumulator), and the dS multiply takes 16 cycles at two bits a cycle,
+       ending as the next slot starts.
+     - none
+     - No fault.
+     - backward passes of ``keys``, ``random-1`` to ``random-3`` and ``width``
+       (every dS against the model)
+   * - W7
+     - Sizes at width 8. The slice synthesizes to 27,673 cells with 9,450
+       registers, against the plan's 6,000 flops, and the top to 20,898 cells
+       against 16,000. The plan's w = 2h − 2c gives a 72 um east column, but a
+       slice die is 1.08 um wider than half its height, which leaves 68 um.
+     - low
+     - The specification plans 5,650 um² of slice cells and takes the top's
+       measured count as its size. The outlines (129.60 by 257.04 um and
+       626.4 by 313.2 um) still need the floorplan runs at width 8.
+     - first synthesis record (runs/00); ``make check-floorplan`` after the
+       floorplan runs at width 8
+   * - W8
+     - The interface still gave slots of 4 and 8 cycles and the query group
+       in the low 128 bits of ``rb_data``, so a slice test written from it
+       would drive 16 elements a cycle where the slice takes 8.
+     - medium
+     - The interface and the specification are restated at width 8.
+     - ``width`` (row intervals from the stated slot lengths)
