@@ -270,13 +270,13 @@ check-floorplan: check-floorplan-slice $(ENGINE)/place.odb
 	LEVEL=attn_engine LEVEL_DIR=$(ENGINE) BLOCK_DIR=$(SLICE) $(PNR) scripts/check_floorplan.tcl 2>&1 | $(PNR_QUIET)
 
 # The check must refuse a slice with a turned memory, a pin on the wrong edge, a cell in a
-# keep-out and too high a routing layer.
+# keep-out, too high a routing layer and a memory supply rail without a via.
 check-floorplan-bad: $(SLICE)/place.odb
 	@if LEVEL=attn_slice LEVEL_DIR=$(SLICE) CASE=tests/cases/slice_floorplan_faults.tcl \
 	    $(PNR) scripts/check_floorplan.tcl > $(SLICE)/check_bad.log 2>&1; then \
 	  echo "the floorplan check passed a bad floorplan"; exit 1; fi
 	@grep -A12 "floorplan check failed" $(SLICE)/check_bad.log
-	@for fault in "not upright" "edge, not bottom" "keep-out" "above M6"; do \
+	@for fault in "not upright" "edge, not bottom" "keep-out" "above M6" "u_value3.* VSS, "; do \
 	  grep -q "$$fault" $(SLICE)/check_bad.log || { echo "the check missed: $$fault"; exit 1; }; done
 	@echo "the bad floorplan was refused"
 

@@ -204,6 +204,70 @@ foreach bterm [$block getBTerms] {
     }
 }
 
+# memory supply pins: every shape of every memory supply pin must carry a via of its own net's grid
+proc grid_vias {net} {
+    set vias {}
+    foreach swire [$net getSWires] {
+        foreach wire [$swire getWires] {
+            if {![$wire isVia]} continue
+            set via [$wire getBlockVia]
+            set bottom [expr {$via eq "NULL" ? [[$wire getTechVia] getBottomLayer] : [$via getBottomLayer]}]
+            lappend vias [list [$bottom getName] [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]]
+        }
+    }
+    return $vias
+}
+set memory_master fakeram_256x128
+set memory_shapes 0
+set unjoined {}
+foreach net_name {VDD VSS} {
+    set net [$block findNet $net_name]
+    if {$net eq "NULL"} {
+        fault "no $net_name net"
+        continue
+    }
+    set vias [grid_vias $net]
+    foreach inst $macros {
+        if {[[$inst getMaster] getName] ne $memory_master} continue
+        set transform [$inst getTransform]
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne $net} continue
+            foreach mpin [[$iterm getMTerm] getMPins] {
+                foreach geometry [$mpin getGeometry] {
+                    set layer [[$geometry getTechLayer] getName]
+                    set shape [odb::Rect [$geometry xMin] [$geometry yMin] [$geometry xMax] [$geometry yMax]]
+                    $transform apply $shape
+                    incr memory_shapes
+                    set joined 0
+                    foreach via $vias {
+                        lassign $via bottom x0 y0 x1 y1
+                        if {$bottom eq $layer && $x0 < [$shape xMax] && $x1 > [$shape xMin]
+                            && $y0 < [$shape yMax] && $y1 > [$shape yMin]} {
+                            set joined 1
+                            break
+                        }
+                    }
+                    if {!$joined} {
+                        set key "[$inst getName] $net_name"
+                        if {![dict exists $unjoined $key]} {
+                            dict set unjoined $key [list 0 [format "(%.3f, %.3f)" [um [$shape xMin]] [um [$shape yMin]]]]
+                        }
+                        dict set unjoined $key [lreplace [dict get $unjoined $key] 0 0 \
+                            [expr {[lindex [dict get $unjoined $key] 0] + 1}]]
+                    }
+                }
+            }
+        }
+    }
+}
+if {$memory_shapes == 0} {
+    fault "no memory supply pin shapes found"
+}
+dict for {key found} $unjoined {
+    lassign $found count first
+    fault "memory supply pin not joined to the grid: $key, $count of its shapes without a via, the first at $first"
+}
+
 # routing layers of the flow against the limits
 regexp {M(\d)-M(\d)} $signal_layers -> lowest highest
 if {$highest > [string range $top_layer 1 end]} {

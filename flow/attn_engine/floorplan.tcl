@@ -54,7 +54,7 @@ foreach column $macro_columns orientation $orientations offset $column_offsets {
             error "no memory found for collar $collar"
         }
         place_macro_inside $macro [expr {$column_x + $offset}] $y $orientation
-        set y [expr {[ord::dbu_to_microns [[[$block findInst $macro] getBBox] yMax]] + 0.5}]
+        set y [expr {[ord::dbu_to_microns [[[$block findInst $macro] getBBox] yMax]] + $macro_stack_gap}]
     }
 }
 check_macros

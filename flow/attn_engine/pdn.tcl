@@ -32,9 +32,13 @@ define_pdn_grid -name slices -voltage_domains CORE -macro -cells attn_slice \
     -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch {0.34 0.08}
 
-# memories: M5 straps of their own, clear of the macro edges, take the M4 rails up to M6
+# memories: M5 straps of their own take the M4 rails up to M6. A grid's straps stop at the
+# neighbouring memory's halo, which left the rails at the edges facing the next memory of the
+# column without a via. So above and below, the halo reaches only to the middle of the gap, and
+# the straps of stacked memories meet there.
+set stack_halo [expr {$macro_stack_gap / 2}]
 define_pdn_grid -name memories -voltage_domains CORE -macro -cells fakeram_256x128 \
-    -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+    -halo [list $macro_halo $stack_halo $macro_halo $stack_halo]
 add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.0
 add_pdn_connect -grid memories -layers {M4 M5}
 add_pdn_connect -grid memories -layers {M5 M6}

@@ -23,6 +23,7 @@ set macro_columns {
 set macro_width 16.72
 set macro_height 84.0
 set macro_channel 12.0
+set macro_stack_gap 0.5
 set macro_halo 2.0
 
 # taps
@@ -34,8 +35,9 @@ set row_min_width 14
 set pin_layers_vertical {M5}
 set pin_layers_horizontal {M4}
 
-# power grid: straps on M7 to M9, one bump for each rail every 50 um
+# power grid: straps on M7 to M9, one bump for each rail every 50 um, on a 20 um landing pad
 set bump_pitch 50.0
+set bump_pad 20.0
 
 # routing: signals up to M7, M8 and M9 for power only; detailed routing starts only from a global
 # route within 20 ps of met timing, and the rows are filled after it

@@ -88,9 +88,13 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# memories: M5 straps of their own, clear of the macro edges, take the M4 rails up to M6
+# memories: M5 straps of their own take the M4 rails up to M6. A grid's straps stop at the
+# neighbouring memory's halo, which left the rails at the edges facing the other row without a
+# via. So above and below, the halo reaches only to the middle of the gap between the rows, and
+# the straps of the two rows meet there.
+set row_gap_halo [expr {$macro_row_gap / 2}]
 define_pdn_grid -name memories -voltage_domains CORE -macro -cells fakeram_256x128 \
-    -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+    -halo [list $macro_halo $row_gap_halo $macro_halo $row_gap_halo]
 add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.0
 add_pdn_connect -grid memories -layers {M4 M5}
 add_pdn_connect -grid memories -layers {M5 M6}

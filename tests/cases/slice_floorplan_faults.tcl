@@ -1,5 +1,5 @@
-# A slice floorplan with four faults: a memory turned upside down, a pin on the north edge, a
-# cell in a memory's keep-out and signals routed up to M7
+# A slice floorplan with five faults: a memory turned upside down, a pin on the north edge, a
+# cell in a memory's keep-out, signals routed up to M7 and a memory supply rail without a via
 
 set block [ord::get_db_block]
 proc memory {kind index} {
@@ -38,3 +38,13 @@ foreach inst [$block getInsts] {
 }
 
 set signal_layers M2-M7
+
+set rail [[memory u_value 3] getBBox]
+foreach swire [[$block findNet VSS] getSWires] {
+    foreach wire [$swire getWires] {
+        if {![$wire isVia] || [$wire xMin] < [$rail xMin] || [$wire xMax] > [$rail xMax]} continue
+        if {[$wire yMin] < [$rail yMin] + 200 && [$wire yMax] > [$rail yMin]} {
+            odb::dbSBox_destroy $wire
+        }
+    }
+}
