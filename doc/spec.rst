@@ -350,8 +350,9 @@ by 257.04 um with the 1.08 um margin. The macros stand upright in two rows of
 four in the northern part, mirrored in pairs so that two pin columns share one
 channel, and the logic fills the southern part next to the slice's pins.
 
-The top synthesized to about 21,000 cells (20,898 at its last synthesis), and
-that measured count is its planned size in place of the estimate of 16,000.
+The top synthesizes to about 21,000 cells (20,898 in the last whole build),
+a count that hardly moves with the width, and that measured count is its
+planned size in place of the estimate of 16,000.
 The engine then holds about 131,500 cells against the estimate of 124,000
 (162,800 at the width of 16).
 
