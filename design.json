@@ -101,6 +101,7 @@
       "+test=special",
       "+test=ring",
       "+test=golden",
+      "+test=width",
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=random +seed=3"
