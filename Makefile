@@ -6,6 +6,7 @@ include tb/bench.mk
 include scripts/netlist_sim.mk
 include scripts/ir.mk
 include ci.mk
+include flow/handoff/handoff.mk
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
