@@ -9,7 +9,7 @@ HANDOFF_LEVELS := attn_slice attn_engine
 FROM_SLICE := $(HANDOFF_FROM)/attn_slice
 FROM_ENGINE := $(HANDOFF_FROM)/attn_engine
 
-.PHONY: handoff
+.PHONY: handoff check-views check-views-bad
 
 # The engine is read with the slice as a block of its own views.
 handoff_block_lefs = $(if $(filter attn_engine,$(1)),$(FROM_SLICE)/attn_slice.lef)
@@ -88,3 +88,73 @@ $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(level))))
 handoff: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF)/$(level)/manifest.txt)
 	@for manifest in $^; do sed -n 1,3p $$manifest; echo "$$(grep -c '^[0-9a-f]\{64\} ' $$manifest) files in $$(dirname $$manifest)"; done
 
+# View check: the ports of each level's LEF and Liberty views against its netlist, and the
+# engine's model at a few ports against flat timing of the routed engine, at every corner
+VIEW_CHECK := $(HANDOFF)/check
+VIEW_PORTS := ld_data[0] ld_data[511] ld_valid me_credit ld_ready me_data[0] me_valid ring_in_data[0] \
+              ring_out_data[0] tap_tdi tap_tdo
+VIEW_LIMIT := 10
+VIEW_SUPPLY_attn_slice := M6
+VIEW_SUPPLY_attn_engine := M9
+
+$(VIEW_CHECK)/flat_%.txt: $(FROM_ENGINE)/final.v $(FROM_ENGINE)/final.spef $(FROM_SLICE)/final.v $(FROM_SLICE)/final.spef \
+                          constraints/attn_engine.sdc flow/common.tcl scripts/flat_design.tcl scripts/view_timing.tcl
+	@mkdir -p $(@D)
+	@echo "flat timing of attn_engine at $*"
+	@VIEW=flat CORNER=$* ENGINE_DIR=$(FROM_ENGINE) SLICE_DIR=$(FROM_SLICE) PORTS="$(VIEW_PORTS)" TIMING_OUT=$@.new \
+	  $(PNR_NARROW) -log $(VIEW_CHECK)/flat_$*.log scripts/view_timing.tcl > /dev/null 2>&1 \
+	  || { tail -20 $(VIEW_CHECK)/flat_$*.log; exit 1; }
+	@mv $@.new $@
+
+# timing through a model: its Liberty file, the corner
+define view_model_timing
+	@mkdir -p $(@D)
+	@echo "timing through $(1)"
+	@$(PYTHON_EXE) scripts/check_views.py wrapper --cell attn_engine --lib $(1) --out $(@D)/model_top_$(2).v
+	@VIEW=model CORNER=$(2) MODEL_LIB=$(1) MODEL_LEF=$(HANDOFF)/attn_engine/attn_engine.lef \
+	  MODEL_TOP=$(@D)/model_top_$(2).v PORTS="$(VIEW_PORTS)" TIMING_OUT=$@.new \
+	  $(PNR_NARROW) -log $(@D)/model_$(2).log scripts/view_timing.tcl > /dev/null 2>&1 \
+	  || { tail -20 $(@D)/model_$(2).log; exit 1; }
+	@mv $@.new $@
+endef
+
+$(VIEW_CHECK)/model_%.txt: $(HANDOFF)/attn_engine/attn_engine_%.lib $(HANDOFF)/attn_engine/attn_engine.lef \
+                           constraints/attn_engine.sdc flow/common.tcl scripts/view_timing.tcl scripts/check_views.py
+	$(call view_model_timing,$<,$*)
+
+# ports of a level: level, corner, further options
+view_check = $(PYTHON_EXE) scripts/check_views.py check --cell $(1) --lib $(HANDOFF)/$(1)/$(1)_$(2).lib \
+  --lef $(HANDOFF)/$(1)/$(1).lef --netlist $(HANDOFF)/$(1)/$(1).v --supply-layer $(VIEW_SUPPLY_$(1)) $(3)
+
+check-views: $(foreach level,$(HANDOFF_LEVELS),$(addprefix $(HANDOFF)/$(level)/,$(level).lef $(level).v \
+               $(foreach corner,$(HANDOFF_CORNERS),$(level)_$(corner).lib))) \
+             $(foreach corner,$(HANDOFF_CORNERS),$(VIEW_CHECK)/flat_$(corner).txt $(VIEW_CHECK)/model_$(corner).txt)
+	@failed=""; for corner in $(HANDOFF_CORNERS); do \
+	  echo "attn_slice views at $$corner"; $(call view_check,attn_slice,$$corner) || failed="$$failed attn_slice_$$corner"; \
+	  echo "attn_engine views at $$corner"; $(call view_check,attn_engine,$$corner,--flat $(VIEW_CHECK)/flat_$$corner.txt \
+	    --model $(VIEW_CHECK)/model_$$corner.txt --ports "$(VIEW_PORTS)" --limit $(VIEW_LIMIT)) \
+	    || failed="$$failed attn_engine_$$corner"; \
+	done; test -z "$$failed" || { echo "views that failed:$$failed"; exit 1; }
+
+# The check must refuse an engine model that lacks me_valid and whose setup at ld_data[0] is
+# 50 ps too long.
+$(VIEW_CHECK)/faulty/attn_engine_ss.lib: $(HANDOFF)/attn_engine/attn_engine_ss.lib tests/cases/engine_model_faults.py
+	@mkdir -p $(@D)
+	$(PYTHON_EXE) tests/cases/engine_model_faults.py $< $@
+
+$(VIEW_CHECK)/faulty/model_ss.txt: $(VIEW_CHECK)/faulty/attn_engine_ss.lib $(HANDOFF)/attn_engine/attn_engine.lef \
+                                   constraints/attn_engine.sdc flow/common.tcl scripts/view_timing.tcl scripts/check_views.py
+	$(call view_model_timing,$<,ss)
+
+check-views-bad: $(VIEW_CHECK)/flat_ss.txt $(VIEW_CHECK)/faulty/model_ss.txt $(HANDOFF)/attn_engine/attn_engine.lef \
+                 $(HANDOFF)/attn_engine/attn_engine.v
+	@if $(PYTHON_EXE) scripts/check_views.py check --cell attn_engine --lib $(VIEW_CHECK)/faulty/attn_engine_ss.lib \
+	    --lef $(HANDOFF)/attn_engine/attn_engine.lef --netlist $(HANDOFF)/attn_engine/attn_engine.v \
+	    --supply-layer M9 --flat $(VIEW_CHECK)/flat_ss.txt --model $(VIEW_CHECK)/faulty/model_ss.txt \
+	    --ports "$(VIEW_PORTS)" --limit $(VIEW_LIMIT) > $(VIEW_CHECK)/faulty/check.log 2>&1; then \
+	  cat $(VIEW_CHECK)/faulty/check.log; echo "the view check passed a faulty model"; exit 1; fi
+	@cat $(VIEW_CHECK)/faulty/check.log
+	@grep -q "lacks port me_valid" $(VIEW_CHECK)/faulty/check.log \
+	  && grep -q "ld_data\[0\] setup differs" $(VIEW_CHECK)/faulty/check.log \
+	  || { echo "the view check missed a fault of the model"; exit 1; }
+	@echo "the faulty model was refused"
