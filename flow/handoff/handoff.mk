@@ -122,13 +122,41 @@ $(VIEW_CHECK)/model_%.txt: $(HANDOFF)/attn_engine/attn_engine_%.lib $(HANDOFF)/a
                            constraints/attn_engine.sdc flow/common.tcl scripts/view_timing.tcl scripts/check_views.py
 	$(call view_model_timing,$<,$*)
 
+# The written constraints of each mode must give the flow's own timing of the level at SS:
+# level, folder of the constraints, result
+define view_sdc_check
+$(3): $(foreach mode,$(HANDOFF_MODES),$(2)/$(1)_$(mode).sdc) scripts/sdc_timing.tcl \
+    $(HANDOFF_FROM)/$(1)/final.odb $(HANDOFF_FROM)/$(1)/final.spef $(HANDOFF_FROM)/$(1)/reports/final_timing.txt \
+    $(call handoff_block_views,$(1))
+	@mkdir -p $$(@D)
+	@for mode in $(HANDOFF_MODES); do \
+	  MODE=$$$$mode CORNER=ss LEVEL_DIR=$(HANDOFF_FROM)/$(1) SDC=$(2)/$(1)_$$$$mode.sdc \
+	  BLOCK_LEFS="$(call handoff_block_lefs,$(1))" BLOCK_LIBS="$(call handoff_block_libs,$(1))" \
+	  TIMING_OUT=$$(@D)/$(1)_sdc_$$$$mode.wns $$(PNR) -log $$(@D)/$(1)_sdc_$$$$mode.log \
+	  scripts/sdc_timing.tcl > /dev/null 2>&1 || rm -f $$(@D)/$(1)_sdc_$$$$mode.wns; done
+	@{ printf "%-8s %-6s %9s %11s %9s  %s\n" mode corner "WNS (ps)" "TNS (ps)" "hold (ps)" "flow's own"; \
+	  for mode in $(HANDOFF_MODES); do \
+	    test -s $$(@D)/$(1)_sdc_$$$$mode.wns || { echo "$$$$mode did not run: $$$$(grep -m1 Error $$(@D)/$(1)_sdc_$$$$mode.log)"; continue; }; \
+	    paste -d' ' $$(@D)/$(1)_sdc_$$$$mode.wns $(HANDOFF_FROM)/$(1)/reports/final_$$$${mode}_ss.wns \
+	    | awk '{ same = $$$$1 == $$$$6 && $$$$2 == $$$$7; for (i = 3; i <= 5; i++) same = same && ($$$$i - $$$$(i + 5)) ^ 2 < 0.01; \
+	             printf "%-8s %-6s %9.1f %11.1f %9.1f  %s\n", $$$$1, $$$$2, $$$$3, $$$$4, $$$$5, same ? "same" : "differs" }'; \
+	  done; } > $$@.new
+	@cat $$@.new
+	@! grep -q "did not run\|differs" $$@.new || { rm $$@.new; echo "the written constraints of $(1) fail"; exit 1; }
+	@mv $$@.new $$@
+endef
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(call view_sdc_check,$(level),$(HANDOFF)/$(level),$(VIEW_CHECK)/$(level)_sdc.txt)))
+
 # ports of a level: level, corner, further options
 view_check = $(PYTHON_EXE) scripts/check_views.py check --cell $(1) --lib $(HANDOFF)/$(1)/$(1)_$(2).lib \
   --lef $(HANDOFF)/$(1)/$(1).lef --netlist $(HANDOFF)/$(1)/$(1).v --supply-layer $(VIEW_SUPPLY_$(1)) $(3)
 
 check-views: $(foreach level,$(HANDOFF_LEVELS),$(addprefix $(HANDOFF)/$(level)/,$(level).lef $(level).v \
                $(foreach corner,$(HANDOFF_CORNERS),$(level)_$(corner).lib))) \
-             $(foreach corner,$(HANDOFF_CORNERS),$(VIEW_CHECK)/flat_$(corner).txt $(VIEW_CHECK)/model_$(corner).txt)
+             $(foreach corner,$(HANDOFF_CORNERS),$(VIEW_CHECK)/flat_$(corner).txt $(VIEW_CHECK)/model_$(corner).txt) \
+             $(foreach level,$(HANDOFF_LEVELS),$(VIEW_CHECK)/$(level)_sdc.txt)
+	@for level in $(HANDOFF_LEVELS); do echo "$$level timed from its written constraints"; \
+	  cat $(VIEW_CHECK)/$${level}_sdc.txt; done
 	@failed=""; for corner in $(HANDOFF_CORNERS); do \
 	  echo "attn_slice views at $$corner"; $(call view_check,attn_slice,$$corner) || failed="$$failed attn_slice_$$corner"; \
 	  echo "attn_engine views at $$corner"; $(call view_check,attn_engine,$$corner,--flat $(VIEW_CHECK)/flat_$$corner.txt \
@@ -141,6 +169,14 @@ check-views: $(foreach level,$(HANDOFF_LEVELS),$(addprefix $(HANDOFF)/$(level)/,
 $(VIEW_CHECK)/faulty/attn_engine_ss.lib: $(HANDOFF)/attn_engine/attn_engine_ss.lib tests/cases/engine_model_faults.py
 	@mkdir -p $(@D)
 	$(PYTHON_EXE) tests/cases/engine_model_faults.py $< $@
+
+# It must also refuse slice constraints that source the sign-off helper or have changed.
+$(VIEW_CHECK)/faulty/attn_slice_func.sdc: $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/attn_slice/attn_slice_$(mode).sdc) \
+                                          tests/cases/slice_sdc_faults.sh
+	tests/cases/slice_sdc_faults.sh $(HANDOFF)/attn_slice $(@D)
+$(filter-out %_func.sdc,$(foreach mode,$(HANDOFF_MODES),$(VIEW_CHECK)/faulty/attn_slice_$(mode).sdc)): \
+  $(VIEW_CHECK)/faulty/attn_slice_func.sdc
+$(eval $(call view_sdc_check,attn_slice,$(VIEW_CHECK)/faulty,$(VIEW_CHECK)/faulty/attn_slice_sdc.txt))
 
 $(VIEW_CHECK)/faulty/model_ss.txt: $(VIEW_CHECK)/faulty/attn_engine_ss.lib $(HANDOFF)/attn_engine/attn_engine.lef \
                                    constraints/attn_engine.sdc flow/common.tcl scripts/view_timing.tcl scripts/check_views.py
@@ -158,3 +194,9 @@ check-views-bad: $(VIEW_CHECK)/flat_ss.txt $(VIEW_CHECK)/faulty/model_ss.txt $(H
 	  && grep -q "ld_data\[0\] setup differs" $(VIEW_CHECK)/faulty/check.log \
 	  || { echo "the view check missed a fault of the model"; exit 1; }
 	@echo "the faulty model was refused"
+	@if $(MAKE) --no-print-directory $(VIEW_CHECK)/faulty/attn_slice_sdc.txt > $(VIEW_CHECK)/faulty/sdc.log 2>&1; then \
+	  cat $(VIEW_CHECK)/faulty/sdc.log; echo "the view check passed faulty constraints"; exit 1; fi
+	@cat $(VIEW_CHECK)/faulty/sdc.log
+	@grep -q "^func .*did not run" $(VIEW_CHECK)/faulty/sdc.log && grep -q "^capture .*differs" $(VIEW_CHECK)/faulty/sdc.log \
+	  || { echo "the view check missed a fault of the constraints"; exit 1; }
+	@echo "the faulty constraints were refused"
