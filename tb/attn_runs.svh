@@ -522,9 +522,10 @@
     expect_ready_stays(1000);
     run_pass(64, 2, 1'b0, 0);
 
-    // request during a pass waits for its end
-    load_keys(64, 192);
-    load_rows(2, 2);
+    // request during a pass waits for its end, and passes with every word of
+    // every memory holding load data, since March C- writes before it reads
+    load_keys(0, 1024);
+    load_rows(0, 128);
     load.send_pass(256, 4, 1'b0, 0);
     tap.set_request(1'b1);
     start = tap.update_dr_cycle;
