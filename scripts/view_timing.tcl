@@ -37,10 +37,6 @@ proc worst_path {side direction port} {
     return [lindex $ends 0]
 }
 
-proc period_of {end} {
-    get_property [get_property $end endpoint_clock] period
-}
-
 set channel [open $env(TIMING_OUT) w]
 puts $channel "# $view timing of attn_engine in func mode at $corner (ps)"
 foreach name $env(PORTS) {
@@ -55,7 +51,8 @@ foreach name $env(PORTS) {
             puts $channel "$name setup missing"
         } else {
             set start [lindex [get_property $end points] 0]
-            set setup [expr {[period_of $end] - [get_property $end slack] - [get_property $start arrival]}]
+            set period [get_property [get_property $end endpoint_clock] period]
+            set setup [expr {$period - [get_property $end slack] - [get_property $start arrival]}]
             puts $channel [format "%s setup %.2f" $name $setup]
         }
         set end [worst_path min from $port]
