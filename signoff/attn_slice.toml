@@ -48,10 +48,9 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "DLLx1 lockup latches where a scan chain jumps between groups of flops, enters or leaves a slice, or changes clock"
 
-# The kit's memory is a stand-in whose Liberty charges 2.69 mW of internal power in every clock
-# cycle, active or not. The specification takes 3 mW for each memory while it is active, and in
-# the workload each memory's enable (ce_in) is high in 8.43% of the cycles, so a memory counts
-# 3 x 0.0843 = 0.25 mW besides its Liberty leakage. The check adds this value to Liberty's figure,
-# so it takes off the 2.69 mW of internal power and adds the 0.25.
-[power]
-macro_mw.fakeram_256x128 = -2.44
+# Memory power. The kit's memory is a stand-in whose Liberty charges 2.69 mW of internal power in
+# every clock cycle, active or not, so each memory counts 2.82 mW in the workload. The
+# specification takes 3 mW for each memory while it is active, and here each memory's enable
+# (ce_in) is high in 8.43% of the cycles, which is 0.25 mW. power.macro_mw can only add to
+# Liberty's figure (the check refuses a value below zero), so none is set, and the memories
+# count 2.57 mW more each than the specification's model.
