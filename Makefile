@@ -53,7 +53,7 @@ export PLATFORM_DIR SLOW_LIBS TYPICAL_LIBS FAST_LIBS RAM_LIB RAM_LEF TECH_LEF CE
 .PHONY: all ci-flow synth-slice floorplan-slice place-slice place-slice-db cts-slice route-slice final-slice \
         synth-engine floorplan-engine place-engine cts-engine route-engine final-engine picture check-floorplan check-floorplan-slice \
         check-floorplan-bad check-scan check-scan-slice check-scan-bad check-cells check-cells-bad flat-timing flat-timing-bad \
-        clean-slice clean-engine FORCE
+        clean-slice clean-engine cell-growth worst-paths FORCE
 FORCE:
 
 all: final-slice final-engine
@@ -218,7 +218,9 @@ $(BUILD)/%/scan_chains.txt: $(BUILD)/%/final.odb scripts/check_scan.tcl
 	  $(PNR) scripts/check_scan.tcl 2>&1 | $(PNR_QUIET) | tail -3
 	@mv $@.new $@
 
-# routed timing in every mode at the slow and fast corners, from the extracted parasitics
+# Routed timing in every mode at the slow and fast corners, from the extracted parasitics. The
+# last column is the worst setup slack between registers alone (flops, memories and slices), since
+# time borrowed through the scan entry latches holds WNS at zero.
 FINAL_CORNERS := ss ff
 $(BUILD)/%/reports/final_timing.txt: $(BUILD)/%/final.spef flow/timing.tcl constraints/%.sdc
 	@mkdir -p $(@D)
@@ -229,7 +231,7 @@ $(BUILD)/%/reports/final_timing.txt: $(BUILD)/%/final.spef flow/timing.tcl const
 	@for mode in $(MODES); do for corner in $(FINAL_CORNERS); do \
 	  test -s $(@D)/final_$${mode}_$$corner.wns || { echo "timing of $* in $$mode at $$corner failed:"; \
 	    tail -5 $(@D)/final_$${mode}_$$corner.log; exit 1; }; done; done
-	@{ printf "%-8s %-6s %9s %11s %9s\n" mode corner "WNS (ps)" "TNS (ps)" "hold (ps)"; \
+	@{ printf "%-8s %-6s %9s %11s %9s %12s\n" mode corner "WNS (ps)" "TNS (ps)" "hold (ps)" "reg WNS (ps)"; \
 	   for mode in $(MODES); do for corner in $(FINAL_CORNERS); do cat $(@D)/final_$${mode}_$$corner.wns; done; done; } > $@
 	@cat $@
 
@@ -298,6 +300,38 @@ check-scan-bad: $(SLICE)/place.odb
 	@for fault in "over the mean" "um from"; do \
 	  grep -q "$$fault" $(SLICE)/check_scan_bad.log || { echo "the check missed: $$fault"; exit 1; }; done
 	@echo "the bad chains were refused"
+
+# cells of a level at each stage by kind, against its synthesized netlist: make cell-growth LEVEL=attn_slice
+GROWTH_STAGES := floorplan place cts groute route final
+cell-growth:
+	@mkdir -p $(BUILD)/$(LEVEL)/reports
+	@for stage in $(GROWTH_STAGES); do \
+	  STAGE=$$stage DB=$(BUILD)/$(LEVEL)/$$stage.odb NETLIST=$(BUILD)/$(LEVEL)/synth.v \
+	  $(PNR) scripts/cell_growth.tcl 2>&1 | grep "^cells\|^area\|^other\|rror" \
+	    || { echo "cells of $(LEVEL) at $$stage not counted" >&2; exit 1; }; done > $(BUILD)/$(LEVEL)/growth.rows
+	@! grep -q rror $(BUILD)/$(LEVEL)/growth.rows || { cat $(BUILD)/$(LEVEL)/growth.rows; exit 1; }
+	@{ for table in cells area; do \
+	     printf "%-5s %-10s" $$table stage; \
+	     printf " %8s" synth resized hold wire repair clock port scan_en lockup tie other removed total taps; echo; \
+	     grep "^$$table " $(BUILD)/$(LEVEL)/growth.rows; echo; done; \
+	   grep "^other" $(BUILD)/$(LEVEL)/growth.rows || true; } > $(BUILD)/$(LEVEL)/reports/cell_growth.txt
+	@rm $(BUILD)/$(LEVEL)/growth.rows
+	@cat $(BUILD)/$(LEVEL)/reports/cell_growth.txt
+
+# the five worst setup paths at SS in func mode, with the units at their ends: each level and the
+# engine flat
+worst-paths: $(SLICE)/final.spef $(ENGINE)/final.spef
+	@mkdir -p $(SLICE)/reports $(ENGINE)/reports
+	@for level in attn_slice attn_engine; do \
+	  if [ $$level = attn_engine ]; then lefs=$(SLICE)/attn_slice.lef; libs=$(SLICE)/attn_slice_%s.lib; else lefs=; libs=; fi; \
+	  VIEW=level LEVEL=$$level LEVEL_DIR=$(BUILD)/$$level BLOCK_DIR=$(SLICE) BLOCK_LEFS="$$lefs" BLOCK_LIBS="$$libs" \
+	  REPORT=$(BUILD)/$$level/reports/worst_paths.txt $(PNR) -log $(BUILD)/$$level/reports/worst_paths.log \
+	    scripts/worst_paths.tcl > /dev/null 2>&1 || { tail -5 $(BUILD)/$$level/reports/worst_paths.log; exit 1; }; \
+	  cat $(BUILD)/$$level/reports/worst_paths.txt; done
+	@VIEW=flat ENGINE_DIR=$(ENGINE) SLICE_DIR=$(SLICE) REPORT=$(ENGINE)/reports/flat_worst_paths.txt \
+	  $(PNR) -log $(ENGINE)/reports/flat_worst_paths.log scripts/worst_paths.tcl > /dev/null 2>&1 \
+	  || { tail -5 $(ENGINE)/reports/flat_worst_paths.log; exit 1; }
+	@cat $(ENGINE)/reports/flat_worst_paths.txt
 
 # cell checks of a level's final database: hold buffers under 10% of cell area, SLVT at most 35%
 check-cells: $(BUILD)/$(LEVEL)/final.odb

@@ -25,6 +25,7 @@ if {$stage eq "place"} {
     read_spef $level_dir/$stage.spef
     set name ${stage}_${mode}_$corner
 }
+file delete $reports/$name.wns
 check_constrained
 
 report_checks -path_delay max -sort_by_slack -group_path_count 5 -format full_clock_expanded -digits 1 > $reports/$name.rpt
@@ -32,10 +33,17 @@ report_checks -path_delay min -group_path_count 3 -digits 1 >> $reports/$name.rp
 set wns [sta::worst_slack_cmd max]
 set tns [sta::total_negative_slack_cmd max]
 set hold [sta::worst_slack_cmd min]
-set summary [open $reports/$name.wns w]
 if {$stage eq "place"} {
+    set summary [open $reports/$name.wns w]
     puts $summary [format "%-8s %9.1f %11.1f %9.1f" $mode [expr {$wns * 1e12}] [expr {$tns * 1e12}] [expr {$hold * 1e12}]]
 } else {
-    puts $summary [format "%-8s %-6s %9.1f %11.1f %9.1f" $mode $corner [expr {$wns * 1e12}] [expr {$tns * 1e12}] [expr {$hold * 1e12}]]
+    set registers [register_paths 1]
+    if {![llength $registers]} {
+        error "no setup path between registers in $mode at $corner"
+    }
+    set register_wns [sta::time_ui_sta [get_property [lindex $registers 0] slack]]
+    set summary [open $reports/$name.wns w]
+    puts $summary [format "%-8s %-6s %9.1f %11.1f %9.1f %12.1f" $mode $corner [expr {$wns * 1e12}] [expr {$tns * 1e12}] \
+        [expr {$hold * 1e12}] [expr {$register_wns * 1e12}]]
 }
 close $summary
