@@ -20,3 +20,4 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 17_slice_signoff,2026-12-21,attn_slice,signoff,35.3,0.0,11.8,0,0,7419.2,whole sign-off run: SIGNOFF PASS (27 passed); GDS with the memory as an empty black box
 18_engine_electrical,2026-12-21,attn_engine,final,-0.0,0.0,4.5,0,0,6101.6,every port buffered; repair keeps 10% slew margin and cuts wires over 35 um; rst_n removal repaired in flow mode; hold cells 6.33%
 19_engine_signoff,2026-12-21,attn_engine,signoff,0.0,0.0,4.0,0,0,6063.1,whole sign-off run on 68dd85f: SIGNOFF OPEN (28 passed; ir open at 2.47% VDD against 1.92%)
+22_engine_growth,2026-12-21,attn_engine,final,-0.0,0.0,4.0,,0,5912.9,wire limit 50 um (a 1 kOhm piece) and 8% slew margin in the routed repair: 36757 cells (38531 at 35 um); sign-off electrical pass with worst slew 0.295 ns; register-to-register slack 33.3 ps at func SS

@@ -18,6 +18,7 @@ detailed_route -output_drc $level_dir/reports/route_drc.rpt
 
 # repair on extracted wires: hold at the fast corner moves by a few ps from the global route's estimate
 repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
+    -design_args [list -slew_margin $routed_slew_margin] \
     -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules] \
     -route_args [list -output_drc $level_dir/reports/route_drc.rpt]
 report_timing_summary $level_dir/reports/route_timing.txt

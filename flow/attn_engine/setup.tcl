@@ -59,12 +59,14 @@ set port_register_spread 30
 # repair after the tree: the top's own paths are timed alone, so they need less hold in hand than
 # the slice's, and each ps of it costs about a thousand delay cells on the scan paths
 set setup_margin 10
-# Slew headroom kept by repair before routing, and the longest wire that repair leaves
-# unbuffered from the clock tree on. A 43 um scan hop on M5 from a lockup latch, which the flow's
-# extraction put at 0.21 ns of slew, read 0.33 ns against the limit of 0.32 at SS in the sign-off's
-# extraction of the same wire; of the engine's nets, 242 spanned over 40 um.
+# Slew headroom of repair before routing, the longest wire that it leaves unbuffered from the
+# clock tree on, and the headroom of the repair on the extracted wires after routing. The
+# sign-off's extraction puts all the coupling of a straight piece on its far node. Above 0.2 ns it
+# reads at most 7.5% more slew than the flow's own where no piece exceeds 1 kOhm (50 um of M4 or
+# M5), and up to 84% more beyond (runs/22).
 set slew_margin 10
-set max_wire_length 35
+set max_wire_length 50
+set routed_slew_margin 8
 # farthest a lockup latch may stand from the flop that launches into it, once the tree is built
 set lockup_reach 10.0
 set hold_margin 3
