@@ -222,7 +222,7 @@ $(BUILD)/%/scan_chains.txt: $(BUILD)/%/final.odb scripts/check_scan.tcl
 # last column is the worst setup slack between registers alone (flops, memories and slices), since
 # time borrowed through the scan entry latches holds WNS at zero.
 FINAL_CORNERS := ss ff
-$(BUILD)/%/reports/final_timing.txt: $(BUILD)/%/final.spef flow/timing.tcl constraints/%.sdc
+$(BUILD)/%/reports/final_timing.txt: $(BUILD)/%/final.spef flow/timing.tcl flow/registers.tcl constraints/%.sdc
 	@mkdir -p $(@D)
 	@for corner in $(FINAL_CORNERS); do for mode in $(MODES); do \
 	  LEVEL=$* LEVEL_DIR=$(BUILD)/$* BLOCK_DIR=$(SLICE) MODE=$$mode CORNER=$$corner STAGE=final \

@@ -2,6 +2,7 @@
 # at one corner with the extracted parasitics
 
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] registers.tcl]
 
 set level_dir $env(LEVEL_DIR)
 source $flow_dir/$env(LEVEL)/setup.tcl

@@ -2,6 +2,7 @@
 # unit at each end: one level from its final database, or the engine flat
 
 source [file join [file dirname [file normalize [info script]]] .. flow common.tcl]
+source [file join $flow_dir registers.tcl]
 set view $env(VIEW)
 if {$view eq "flat"} {
     source [file join $root_dir scripts flat_design.tcl]
