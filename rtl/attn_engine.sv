@@ -50,8 +50,8 @@ module attn_engine
 
   // Link FIFO depth. A forward row reserves its four beats at its first slot,
   // and they leave after the row's slots (64 cycles at the least), the
-  // slice's fill (about 30), the 64-cycle drain and about 27 cycles through
-  // the reduction and the link registers, so some 185 cycles later. With rows
+  // slice's fill (about 26), the 64-cycle drain and about 27 cycles through
+  // the reduction and the link registers, so some 180 cycles later. With rows
   // at the 64-cycle minimum that keeps three rows, 12 beats, reserved at once.
   // A credit that returns up to 16 cycles late (the spacing of forward beats)
   // holds one beat more. Backward groups hold about three. We round the 13 up
@@ -59,7 +59,7 @@ module attn_engine
   localparam int LINK_DEPTH = 16;
 
   // Register stages on the eastward buses, about one every 150 um along the
-  // 604 um engine, and on the BIST collar bus from the north-east corner.
+  // 626 um engine, and on the BIST collar bus from the north-east corner.
   localparam int BUS_STAGES = 3;
   localparam int COLLAR_STAGES = 3;
 
