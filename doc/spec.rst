@@ -219,7 +219,13 @@ with the exact product rounded once, to nearest even. An exact zero gives +0.
 A NaN score or NaN dP gives 0x7FC0, and NaN takes priority over infinity. An
 infinite dP gives infinity of its sign (0x7F80, 0xFF80). The rule that an
 infinite dP times a zero g gives NaN never applies, because p never reaches 0
-or 1, but the model keeps it. An empty slot gives 0x0000. Results stay in the
+or 1. Every one of the 2^17 inputs of the fit gives P between 22 and 65,514
+(``model/sigmoid_range.py``), so g is at least 1,441,308. The model and the
+gradient unit keep the rule all the same, so that a later fit table cannot
+turn an infinite dP with a zero gain into an infinity. With the present table
+that term of the gradient unit (a compare of P with 0 and 2^16 and its flag
+through three stages in each lane) has no effect, and its mutant cannot be
+caught at any port (runs/21). An empty slot gives 0x0000. Results stay in the
 normal BF16 range (forward magnitudes from 2^-16 to under 2^19, dS from about
 2^-37 to 2^29), so neither unit handles subnormals or overflow.
 
@@ -385,8 +391,11 @@ equivalence checks compare with the RTL. The array width was then set to 8
 16 the slice die was 134.57 by 267.03 um and the engine die 646.38 by 323.19
 um, from 7,000 um² of planned slice cells.
 
-The outlines at ARRAY_WIDTH 8 follow from the figures above. They are still to
-be confirmed by the floorplan runs of both levels at this width.
+The outlines at ARRAY_WIDTH 8 follow from the figures above, and the floorplan
+runs of both levels gave exactly these (``make check-floorplan``). The slice
+die of 33,312 um² and the engine die of 196,188 um² stand under the ceilings
+of 34,500 and 203,000 um². The RTL is frozen again at commit 7b41b9f, with
+ARRAY_WIDTH 8, and the outlines below with it.
 
 =========== ======================== ========================
 Level       Die                      Core
