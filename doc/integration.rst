@@ -1,89 +1,422 @@
 Integration notes
 =================
 
-The engine is delivered as one hardened block, ``attn_engine``, which holds
-four copies of the hardened slice ``attn_slice``. The chip places 64 engines,
-one beside each matrix engine. This page lists what the chip needs to know
-beyond the ports, which are in ``doc/interface.rst``.
+The chip holds 64 copies of ``attn_engine``, one beside each matrix engine.
+The engine is one hardened block of 626.40 by 313.20 um. It contains four
+copies of the hardened slice ``attn_slice`` (129.60 by 257.04 um) in a row,
+west to east, and a top that holds the query and output-gradient memories, the
+reduction, the link to the matrix engine, the register ring node, the TAP and
+the BIST controller. There are 36 memories (the kit's ``fakeram_256x128``),
+eight in each slice and four in the top. Every signal port is registered next
+to its pin.
+
+The ports, registers and reset rules are given in the interface description
+(``doc/interface.rst``) and the design in the specification
+(``doc/spec.rst``). This page gives what the chip needs beyond them.
 
 Hand-off views
 --------------
 
-``make final-slice final-engine`` builds every view from a clean checkout.
-Nothing below is committed; the commit that built a set of views is named in
-the README with its figures.
+``make handoff`` writes the views of both levels into
+``build/handoff/attn_slice/`` and ``build/handoff/attn_engine/``, and builds
+the final layouts first if they are not there (``make final-slice
+final-engine``). ``make check-views`` then holds each level's LEF and Liberty
+ports to its netlist, compares the engine's models with flat timing of the
+routed engine at eleven ports, and times each level from its written
+constraints alone. Nothing under ``build/`` is committed, and
+``manifest.txt`` names the commit that built a set of views.
 
-================================= ==============================================
-File                              Contents
-================================= ==============================================
-build/attn_engine/final.gds       engine layout, slices and memories merged
-build/attn_engine/final.v         engine netlist, slices as instances
-build/attn_engine/final.spef      engine parasitics
-build/attn_slice/final.gds        slice layout
-build/attn_slice/final.v          slice netlist
-build/attn_slice/final.spef       slice parasitics
-build/attn_slice/attn_slice.lef   slice abstract, pins on the south edge
-build/attn_slice/attn_slice_*.lib slice timing models, SS, TT and FF, each
-                                  written in its own session
-build/<level>/chains.txt          scan chain order of each level
-constraints/attn_engine.sdc       engine constraints, mode chosen by SIGNOFF_MODE
-constraints/attn_slice.sdc        slice constraints
-================================= ==============================================
+The chip needs the engine's views. The slice's views are needed only to time
+or simulate the engine flat, because the engine's netlist and parasitics hold
+the slices as instances ``u_slice0`` to ``u_slice3`` of ``attn_slice``. The
+files of each level's folder are:
 
-The memories are the kit's ``fakeram_256x128``, which has no layout: its cell
-stays empty in both GDS files, a black box at its LEF pins, and the chip's
-memory layout must be merged in its place. The kit's LEF view is not drawn into
-the GDS, since it puts each M4 signal pin 24 nm from the memory's own supply
-rails, closer than the 40 nm that rule M4.S.2 allows. The memory's Liberty is
-typical only.
-Every figure that depends on them (memory timing at SS and FF, memory power) is
-therefore an estimate, and the constraints give the memories twice the cells'
-derate.
+=============================== ======================================== ==========================
+File                            Contents                                 Mode and corner
+=============================== ======================================== ==========================
+``<level>.gds``                 layout, with the slices merged into the  all
+                                engine's, and the memories left as
+                                empty cells
+``<level>.lef``                 abstract with the signal pins, the       all
+                                supply pins on M6 (slice) or M9
+                                (engine), and M1 up to that layer
+                                blocked over the whole die
+``<level>_ss.lib``,             timing model, each corner written in a   func at SS, TT and FF
+``_tt.lib``, ``_ff.lib``        session of its own; the 5% derate must
+                                be added to its output arcs
+``<level>.v``                   final netlist, without fill and tap      all
+                                cells
+``<level>_ss.spef``,            parasitics, one for each model corner    SS, TT and FF
+``_tt.spef``, ``_ff.spef``      (the kit has one RC model)
+``<level>_<mode>.sdc``          constraints as written by the timer,     func, shift, capture, bist
+                                read without any script of the project
+``scan_chains.txt``             chain order as traced in the layout,     shift
+                                with its format in the header
+``test_setup.txt``              clock periods and the ports held         all modes
+                                constant in each mode
+``README.txt``,                 notes, and the commit, tree state,       none
+``manifest.txt``                SHA-256 and size of every file
+=============================== ======================================== ==========================
 
-Clocks and resets
------------------
+The engine's signal pins are 24 by 84 nm: M5 on the south and north edges and
+M4 on the east edge. The abstract blocks M1 to M9 over the whole engine, so no
+wire of the chip crosses it. The slice's signal pins are on M5 at its south
+edge, and its abstract blocks M1 to M6.
 
-``clk`` must come from the core clock at 1.0 GHz (100 MHz in scan shift),
-``ring_clk`` from the register ring at 250 MHz and ``tck`` from the chip's TAP
-at 50 MHz. The three are asynchronous. Each reset may be asserted at any time
-and released at any time, and each domain synchronizes its own release.
+Each Liberty model stands for its level in func mode at one corner: SS (0.63 V,
+100 C), TT or FF. It was written from the func constraints with propagated
+clocks, so it contains the level's own clock tree as clock-tree-path arcs from
+``clk``, ``ring_clk`` and ``tck``. Mode bist has the func constraints, so the
+func model stands for it as well. A model leaves out:
 
-The matrix engine must be reset by the same ``rst_n`` as the engine, and must
-return its free entries as credits only after it has sampled ``me_open`` high.
-It may never grant more than 63 credits. The engine's output FIFO holds 16
-beats, so the link runs at full rate with a round trip of up to 16 cycles.
+* the modes shift and capture, which are timed from the netlist, the
+  parasitics and the mode's constraints;
+* the paths between the level's registers, the slices' included, which the
+  block's sign-off covers;
+* the timing exceptions with ``-through`` or ``-to``, which the model writer
+  drops (in func these are the bounds on the wires of the clock crossings,
+  which lie wholly inside the engine);
+* the on-chip-variation derate on its clock-to-output arcs. The chip must
+  apply 5% early and late there, as the block's own constraints do. The setup
+  and hold figures of the inputs already include it.
 
-Test-mode setup
----------------
+The written constraints refer their port delays to a register of the layout
+(``-reference_pin``) whose clock arrives at the mean arrival of its clock, so
+they belong with the level's own netlist and parasitics. The three SPEF files
+hold the same extraction, one for each corner so that each corner's timing
+reads its own file.
 
-================ ========= ======= ======= =============================================
-Mode             scan_mode scan_en clk     Notes
-================ ========= ======= ======= =============================================
-func             0         0       1 GHz   normal operation
-shift            1         1       100 MHz chains shift; ring_clk at 100 MHz too
-capture          1         0       1 GHz   at-speed capture; resets held released
-bist             0         0       1 GHz   BIST started through the TAP
-================ ========= ======= ======= =============================================
+The memories have no layout in the kit. Their cell stays empty in both GDS
+files, a black box at its LEF pins, and the chip must merge its memory layout
+in its place. The kit's LEF view is not drawn into the GDS, because it puts
+each M4 signal pin 24 nm from the memory's own supply rails, closer than the
+40 nm that rule M4.S.2 allows.
+
+Clocks
+------
+
+================ ======================================= ============== ===========================
+Clock            Source                                  func, capture, shift
+                                                         bist
+================ ======================================= ============== ===========================
+``clk``          core clock, the 8 Gb/s HBM3E pin rate   1.0 ns         10 ns (100 MHz)
+                 divided by eight
+``ring_clk``     the chip's register ring                4.0 ns         10 ns, in phase with clk
+``tck``          the chip's TAP                          20 ns          20 ns
+================ ======================================= ============== ===========================
+
+The three clocks are asynchronous in func and bist, and every crossing is
+synchronized inside the engine. In shift the tester drives ``clk`` and
+``ring_clk`` from its one shift clock, in phase, because a chain passes from
+ring_clk flops to clk flops through a lockup latch. The shift rate is 100 MHz,
+so one load of the longest chain (1,170 flops) takes 11.7 us. ``tck`` shifts no
+chain.
+
+Port budgets count from the mean arrival of each clock at the engine's
+registers, not from the clock pin. The models carry the insertion delay from
+each clock pin to the registers, so the chip's clock tree can balance the
+engine's registers against the matrix engine's link flops with them. Within
+the engine, skew stays within 100 ps and the registers on port paths within
+30 ps of the mean.
+
+Resets
+------
+
+The three resets are active low and asynchronous. Each may be asserted at any
+time and in any order relative to the others, and each is released through a
+two-stage synchronizer of its own domain, so the chip need not time a release
+to any clock. The logic behind ``rst_n`` and ``ring_rst_n`` uses synchronous
+resets, so its clock must run while the reset is low. The testbench holds
+``rst_n`` low for as little as one cycle. ``tap_trst_n`` resets the TAP
+directly and needs no ``tck`` edge. The memories keep their contents through
+every reset.
+
+============== ===================================== ============================================
+Reset          Clears                                Effect on the other domains
+============== ===================================== ============================================
+``rst_n``      loads, passes and BIST; the link's    the ring completes a handshake that was
+               FIFO and credit counter;              under way; a TAP request that is still set
+               ``ld_ready``, ``me_valid`` and        does not start BIST again
+               ``me_open`` are low
+``ring_rst_n`` SCALE and BIAS (back to zero),        a pass waiting to start waits until the
+               packets in the node;                  ring leaves reset; a running pass goes on
+               ``ring_out_valid`` is low
+``tap_trst_n`` TAP state, instruction and BIST       a running BIST is aborted
+               request
+============== ===================================== ============================================
+
+A release takes two edges of the domain's clock. Counting the first rising
+edge of ``clk`` at which ``rst_n`` is high as edge 1, ``me_open`` rises at edge
+3 and ``me_credit`` is counted from edge 4. Credits are ignored while
+``me_open`` is low. The link's credit counter is zero after a core reset,
+because beats and credits in flight are lost when either end is reset. The
+chip must therefore:
+
+* reset the matrix engine's end of the link with the same ``rst_n``;
+* let the matrix engine return its free entries as credits only after it has
+  sampled ``me_open`` high;
+* never grant the engine more than 63 credits, where its counter saturates.
+
+The two ends then agree however far apart they leave reset. The engine's
+output FIFO holds 16 beats, so a credit that returns within 16 cycles keeps
+the link at full rate.
+
+Placement beside the matrix engine
+----------------------------------
+
+The pins sit on three edges. The engine's input registers and output
+registers are placed at the pins, and the budgets below are the time that the
+chip may spend outside the engine, counted from the mean clock arrival at the
+engine's registers.
+
+====== ====== ============================================ ================================
+Edge   Layer  Ports                                        Budget outside the engine
+====== ====== ============================================ ================================
+south  M5     ``clk``, ``rst_n``, the load stream, the     load stream 450 ps in and 500 ps
+              scan pins                                    out; scan pins 40% of the period
+east   M4     the link (``me_*``)                          650 ps in and out
+north  M5     the ring (``ring_*``) and the TAP            ring 1.6 ns; TAP 40% of the
+                                                           period (8 ns)
+====== ====== ============================================ ================================
+
+The matrix engine's link flops sit across the tile, so the link's cycle is
+split unevenly: 650 ps belong to the chip and 350 ps to the engine. The 350 ps
+cover the clock-to-Q of the link registers against the east edge, an output
+buffer and about 50 um of wire, and nothing else stands between them and the
+pins. The chip must therefore:
+
+* place the engine with its east edge facing its matrix engine;
+* bring ``me_valid``, ``me_data``, ``me_tag`` and ``me_open`` to the matrix
+  engine's flops within 650 ps, including the wire, those flops' setup and
+  any skew between them and the engine's registers;
+* deliver ``me_credit`` at its pin within 650 ps of the clock edge, including
+  the matrix engine's clock-to-Q;
+* check hold at both ends with the models' minimum arcs, because the engine's
+  constraints take 0 ps outside for hold.
+
+The engine's constraints take a ``BUFx4_ASAP7_75t_R`` driver on every input,
+the clocks included, a load of 10 fF on each link output, and 4 fF on
+``ld_ready``, the ring outputs, ``tap_tdo`` and ``scan_out``. A longer wire
+than these stand for must be buffered by the chip, or timed with the models
+and the actual load.
+
+Power
+-----
+
+The engine has one supply, ``VDD`` and ``VSS``. Its supply pins are its M9
+straps, 1.6 um wide, one of each rail every 50 um, with the VSS and VDD straps
+25 um apart. The slices bring their supply out on M6, where the top's M7
+straps cross them every 5.4 um.
+
+======= ======== ============================ =============================
+Level   Layer    Straps                       Pitch
+======= ======== ============================ =============================
+slice   M1, M2   rails of 18 nm               0.54 um (every row)
+slice   M5       0.12 um                      2.7 um
+slice   M6       0.288 um, the supply pins    5.4 um
+top     M1, M2   rails of 18 nm               0.54 um (every row)
+top     M5, M6   0.12 and 0.288 um            5.4 um
+top     M7       0.544 um                     5.4 um
+top     M8, M9   1.6 um, M9 the supply pins   50 um for each rail
+======= ======== ============================ =============================
+
+Each memory has M5 straps of its own that take its M4 rails up to M6.
+
+The bumps form a 50 um array for each rail, one VDD and one VSS bump in every
+50 by 50 um, each on a 20 um landing pad. A bump of a rail stands where that
+rail's M8 and M9 straps cross, and the M8 straps start 5 um into the core,
+ground first. ``make bump-sources`` writes the positions of
+the routed layout into ``signoff/attn_engine.bumps.toml``, which the sign-off
+reads, and the chip's bump map must put a bump at each of them. In the current
+layout the VDD bumps stand at x = 31.08 + 50i um (i from 0 to 11) and
+y = 31.88 + 50j um (j from 0 to 5), and the VSS bumps at x = 6.08 + 50i um
+(i from 0 to 12) and y = 6.88 + 50j um (j from 0 to 6), from the die's lower
+left corner. The outer VSS pads reach up to 3.9 um past the die's edge.
+
+The static drop is checked twice, each against a share of the 3% that the
+specification allows in all. The drops of the two levels add, so the engine's
+top gets 2.4% and a slice 0.6%. The sign-off command takes its own workload
+at 1.0 times, against 1.92% and 0.48%. The project's own check (``make
+ir-slice``, then ``make ir-engine``) takes 1.25 times the worse of the full-rate
+forward workload and BIST running every memory at once, with 3 mW for each
+active memory, against 2.4% and 0.6%.
+
+================= ======================= ======== ======= =============================
+Check             Load                    Level    Limit   VDD / VSS
+================= ======================= ======== ======= =============================
+sign-off          workload, 1.0 times     slice    0.48%   to be filled from the closing
+                                                           run
+sign-off          workload, 1.0 times     engine   1.92%   to be filled from the closing
+                                                           run
+own check         worse of forward and    slice    0.6%    to be filled from the closing
+                  BIST, 1.25 times                         run
+own check         worse of forward and    engine   2.4%    to be filled from the closing
+                  BIST, 1.25 times                         run
+================= ======================= ======== ======= =============================
+
+Test
+----
+
+The engine has four modes. ``scan_mode`` is static within a mode, and
+``scan_en`` changes only while the clocks run at the shift rate.
+``test_setup.txt`` gives the same settings as written from each mode's
+constraints.
+
+========= ============= =========== ======== ========== ===================== ==================
+Mode      ``scan_mode`` ``scan_en`` clk      ring_clk   ``rst_n``,            Use
+                                                        ``ring_rst_n``
+========= ============= =========== ======== ========== ===================== ==================
+func      0             0           1.0 ns   4.0 ns     free                  normal operation
+shift     1             1           10 ns    10 ns, in  driven as synchronous load and unload
+                                             phase      inputs                the chains
+capture   1             0           1.0 ns   4.0 ns     held high             at-speed capture
+bist      0             0           1.0 ns   4.0 ns     free                  BIST through the
+                                                                              TAP
+========= ============= =========== ======== ========== ===================== ==================
 
 With ``scan_mode`` high the reset synchronizers are bypassed, so ``rst_n`` and
-``ring_rst_n`` act directly, and every clock gate is open. The 40 chains enter
-at ``scan_in[i]`` and leave at ``scan_out[i]``. Chain i passes through slice i
-div 10 as that slice's chain i mod 10, and through a share of the top's flops.
-Scan flops invert (SDFH has only QN), so a pattern leaves a chain inverted
-when the chain holds an odd number of flops. ``chains.txt`` lists each chain's
-flops in order, with its lockup latches, which do not invert. The TAP's flops and the reset synchronizers are not on any chain.
+``ring_rst_n`` act directly on the logic, and every clock gate is open. In
+capture the paths between clk and ring_clk are bounded like the func
+crossings and not timed as one clock, so the patterns must not capture from
+one of these clocks into the other. The TAP is on no chain. The project's
+shift simulation holds ``tap_trst_n`` low with ``tck`` stopped, and we
+recommend the same in shift and capture, so that the BIST request stays low.
 
-BIST is run through the TAP: load instruction 0100 and shift a 1 into the
-request register, wait for 2,600 cycles of ``clk``, then load 0101 and shift out
-the 39-bit status. The failure map names the failing memories (bit order in
-``doc/interface.rst``).
+Scan chains
+~~~~~~~~~~~
 
-Floorplan and power
--------------------
+There are 40 chains. Chain i enters at ``scan_in[i]`` and leaves at
+``scan_out[i]``, both on the south edge beside slice i div 10. It runs through
+that slice as the slice's chain i mod 10 (945 flops), then through 224 or 225
+of the top's flops, ring_clk flops first and clk flops last, so every
+``scan_out`` is launched by a clk flop. In the current layout chains 0, 5, 10,
+15, 20, 25, 30 and 35 hold 1,169 flops and the others 1,170, 46,792 in all.
+The reset synchronizers, the TAP and the memories are on no chain.
 
-The engine is about 606 by 303 um (the run records give the built outline).
-The load stream and scan pins are on the south edge, the link on the east
-edge, and the ring and TAP on the north edge. The grid is on M7 to M9, with
-bumps for each rail 50 um apart on M9. The slices use M1 to M6 and the top
-routes signals up to M7, so the chip may route over the engine on M8 and M9
-only where its own grid allows.
+Every scan flop is an SDFH, which has only an inverting output (QN), so the
+chains invert. The flop at position n of a chain stores the bit shifted in at
+``scan_in`` inverted n − 1 times. A chain of L flops delivers that bit at
+``scan_out`` after L rising edges of clk, inverted when L is odd. For example,
+a 1 shifted into chain 0 (1,169 flops) appears at ``scan_out[0]`` as a 0, and a
+1 shifted into chain 1 (1,170 flops) as a 1. Lockup latches do not invert and
+add no cycle. The project's shift simulation changes ``scan_in`` and samples
+``scan_out`` a quarter period before each rising edge.
+
+A lockup latch (DLL, open while clk is low) stands wherever a chain enters its
+slice (``scan_lockup_in``, which the RTL holds), where it leaves the slice for
+the top's flops, where it changes between ring_clk and clk, and where a hop
+between two flops would be long. The top holds 225 of them and each slice 24.
+No hop without a latch is longer than 25 um (19.2 um at the top in the current
+layout).
+
+``scan_chains.txt`` starts with comment lines that give its format, then has
+one summary line for each chain and one line for each element in shift order,
+from ``scan_in[N]`` to ``scan_out[N]``. A flop or lockup line gives the chain,
+the position, the kind, the instance, its clock and its location in um. A
+block line stands for a slice's chain, which the slice's own
+``scan_chains.txt`` lists:
+
+.. code-block:: text
+
+   chain  0    1169 flops    5 lockups  longest hop  14.6 um
+   0 0 lockup scan_lockup_in\[0\]$_DLATCH_N_ clk 17.12 1.22
+   0 0 block u_slice0 0 945
+   0 945 lockup scan_lockup_1 clk 487.49 3.92
+   0 946 flop u_load_unit.beat_data\[374\]$_DFF_P_ clk 487.08 3.65
+
+BIST through the TAP
+~~~~~~~~~~~~~~~~~~~~
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register, which captures
+0101. It has no boundary register, because the chip's own TAP covers the
+pins. Every register shifts its bit 0 out first.
+
+============= ============== ====== ===============================================
+Instruction   Register       Length Use
+============= ============== ====== ===============================================
+0001          IDCODE         32     0x1A77E001, selected after reset
+0100          BIST_REQUEST   1      request level; 1 starts a test, 0 cancels or
+                                    aborts it
+0101          BIST_STATUS    39     busy, done, pass and the failure map; data
+                                    shifted in is ignored
+1111, others  BYPASS         1      captures 0
+============= ============== ====== ===============================================
+
+A test runs March C− on all 36 memories at once, 2,560 operations at the
+rate of clk (1.0 GHz in mode bist). It needs ``rst_n`` released and
+``scan_mode`` low. While it runs ``ld_ready`` is low, and a request made during a pass waits
+for the pass to end. The sequence is:
+
+1. Load instruction 0100 and shift a 1 into BIST_REQUEST. The request rises at
+   Update-DR.
+2. Wait. From Update-DR to the end of the test the testbench counts 2,582
+   clk cycles on the RTL and on the final netlists, about 129 cycles of
+   ``tck`` at 50 MHz, and done reaches the TAP two ``tck`` cycles later. With
+   the clocks at those rates we wait 135 ``tck`` cycles in Run-Test/Idle,
+   plus the rest of any pass that was running.
+3. Load instruction 0101 and shift out the 39 bits of BIST_STATUS. If done is
+   still low, read it again.
+4. Load instruction 0100 and shift in a 0, so that the next 1 starts a new
+   test.
+
+Any DR scan with BIST_REQUEST selected writes the bit shifted in, so a 0
+shifted there while the test runs aborts it, as does a TAP reset.
+
+========= ======= ===============================================================
+Bits      Field   Meaning
+========= ======= ===============================================================
+[0]       busy    the test is running
+[1]       done    the test has finished; held until the next start or a core
+                  reset
+[2]       pass    no memory failed; zero until done
+[38:3]    map     one sticky fail bit for each memory; zero until done
+========= ======= ===============================================================
+
+Map bit b is status bit b + 3. The slices are numbered 0 to 3 from west to
+east, and K or V memory m of a slice holds elements 16m to 16m+15 of every key.
+In the engine's netlist each memory instance is named as below. The slice's
+netlist keeps the memory's hierarchical name as one escaped name.
+
+============= ================================================================
+Map bit       Memory instance
+============= ================================================================
+8s + m        ``u_slice<s>/\u_kv_store.u_key<m>.u_sram.u_ram`` (K, m from 0
+              to 3)
+8s + 4 + m    ``u_slice<s>/\u_kv_store.u_value<m>.u_sram.u_ram`` (V)
+32            ``\u_qdo_store.u_query0.u_sram.u_ram`` (Q)
+33            ``\u_qdo_store.u_query1.u_sram.u_ram`` (Q)
+34            ``\u_qdo_store.u_gradient0.u_sram.u_ram`` (dO)
+35            ``\u_qdo_store.u_gradient1.u_sram.u_ram`` (dO)
+============= ================================================================
+
+For example, the testbench sticks a bit in slice 0's K2, slice 1's V1 and the
+top's dO1. The map then reads 0x800002004 (bits 2, 13 and 35), and the status
+0x4000010022 with done set and pass clear.
+
+Figures that rest on the typical-only memory model
+--------------------------------------------------
+
+The kit's memory has a typical Liberty view only, and no layout. Every figure
+below rests on it and is an estimate.
+
+============================ =====================================================
+Figure                       How the memory is taken
+============================ =====================================================
+timing at SS and FF of the   the typical view with a 10% derate, twice the
+paths through a memory       cells', in both levels' constraints and models
+power of both levels         the kit's Liberty charges 2.69 mW of internal power
+                             in every cycle, active or not, so each memory counts
+                             about 2.8 mW in the workload
+static drop, sign-off        the same Liberty power
+static drop, own check       3 mW for each memory whose enable is asserted in the
+                             window, as the specification takes, times 1.25
+DRC and LVS                  a black box at the memory's LEF pins
+============================ =====================================================
+
+The specification takes 3 mW for each active memory. In the workload a K or V
+memory's enable is high in 8.43% of the cycles, a Q memory's in 31.8% and a dO
+memory's in 15.9%, which gives 0.25, 0.95 and 0.48 mW. The power and the
+sign-off's drop therefore count the memories well above the specification's
+model, while the own check's BIST case counts all 36 at the full 3 mW. The
+chip's memory must be timed again at SS and FF with its own views, and the
+engine's setup and hold through the memories checked with them.
