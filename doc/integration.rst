@@ -18,9 +18,11 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the views of both levels into
-``build/handoff/attn_slice/`` and ``build/handoff/attn_engine/``, and builds
-the final layouts first if they are not there (``make final-slice
-final-engine``). ``make check-views`` then holds each level's LEF and Liberty
+``build/handoff/attn_slice/`` and ``build/handoff/attn_engine/``. In a fresh
+clone it first runs the whole flow of both levels (``make final-slice
+final-engine``), with the tools and the thread count (``THREADS``) that the
+README names, and the views themselves then take a few minutes more. The
+README also gives the sign-off status of each level. ``make check-views`` then holds each level's LEF and Liberty
 ports to its netlist, compares the engine's models with flat timing of the
 routed engine at eleven ports, and times each level from its written
 constraints alone. Nothing under ``build/`` is committed, and
@@ -58,8 +60,8 @@ File                            Contents                                 Mode an
 ``manifest.txt``                SHA-256 and size of every file
 =============================== ======================================== ==========================
 
-The engine's signal pins are 24 by 84 nm: M5 on the south and north edges and
-M4 on the east edge. The abstract blocks M1 to M9 over the whole engine, so no
+The engine's signal pins are on M5 at the south and north edges and on M4 at
+the east edge. The abstract blocks M1 to M9 over the whole engine, so no
 wire of the chip crosses it. The slice's signal pins are on M5 at its south
 edge, and its abstract blocks M1 to M6.
 
@@ -114,7 +116,8 @@ chain.
 
 Port budgets count from the mean arrival of each clock at the engine's
 registers, not from the clock pin. The models carry the insertion delay from
-each clock pin to the registers, so the chip's clock tree can balance the
+each clock pin to the registers as its ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs, so the chip's clock tree can balance the
 engine's registers against the matrix engine's link flops with them. Within
 the engine, skew stays within 100 ps and the registers on port paths within
 30 ps of the mean.
@@ -232,6 +235,10 @@ layout the VDD bumps stand at x = 31.08 + 50i um (i from 0 to 11) and
 y = 31.88 + 50j um (j from 0 to 5), and the VSS bumps at x = 6.08 + 50i um
 (i from 0 to 12) and y = 6.88 + 50j um (j from 0 to 6), from the die's lower
 left corner. The outer VSS pads reach up to 3.9 um past the die's edge.
+Because 626.40 and 313.20 um are not multiples of 50 um, a chip-wide bump
+array stays regular only if the engines are placed in one orientation and at
+offsets from each other that are whole multiples of 50 um. A mirrored engine
+would move its bumps off the array.
 
 The static drop is checked twice, each against a share of the 3% that the
 specification allows in all. The drops of the two levels add, so the engine's
