@@ -20,13 +20,15 @@ Hand-off views
 ``make handoff`` writes the views of both levels into
 ``build/handoff/attn_slice/`` and ``build/handoff/attn_engine/``. In a fresh
 clone it first runs the whole flow of both levels (``make final-slice
-final-engine``), with the tools and the thread count (``THREADS``) that the
-README names, and the views themselves then take a few minutes more. The
-README also gives the sign-off status of each level. ``make check-views`` then holds each level's LEF and Liberty
-ports to its netlist, compares the engine's models with flat timing of the
-routed engine at eleven ports, and times each level from its written
-constraints alone. Nothing under ``build/`` is committed, and
-``manifest.txt`` names the commit that built a set of views.
+final-engine``), with the tools and the thread count (``THREADS``) that
+``README.rst`` names, and the views themselves take a few minutes more.
+``README.rst`` also gives the sign-off status of each level. Nothing under
+``build/`` is committed, and ``manifest.txt`` names the commit that built a
+set of views.
+
+``make check-views`` holds each level's LEF and Liberty ports to its netlist,
+compares the engine's models with flat timing of the routed engine at eleven
+ports, and times each level from its written constraints alone.
 
 The chip needs the engine's views. The slice's views are needed only to time
 or simulate the engine flat, because the engine's netlist and parasitics hold
@@ -43,21 +45,23 @@ File                            Contents                                 Mode an
                                 supply pins on M6 (slice) or M9
                                 (engine), and M1 up to that layer
                                 blocked over the whole die
-``<level>_ss.lib``,             timing model, each corner written in a   func at SS, TT and FF
-``_tt.lib``, ``_ff.lib``        session of its own; the 5% derate must
-                                be added to its output arcs
+``<level>_<corner>.lib``        timing model for corner ss, tt or ff,    func at SS, TT and FF
+                                each written in a session of its own,
+                                without the 5% derate on its output
+                                arcs
 ``<level>.v``                   final netlist, without fill and tap      all
                                 cells
-``<level>_ss.spef``,            parasitics, one for each model corner    SS, TT and FF
-``_tt.spef``, ``_ff.spef``      (the kit has one RC model)
+``<level>_<corner>.spef``       parasitics, one for each model corner    SS, TT and FF
+                                (the kit has one RC model)
 ``<level>_<mode>.sdc``          constraints as written by the timer,     func, shift, capture, bist
                                 read without any script of the project
 ``scan_chains.txt``             chain order as traced in the layout,     shift
                                 with its format in the header
 ``test_setup.txt``              clock periods and the ports held         all modes
                                 constant in each mode
-``README.txt``,                 notes, and the commit, tree state,       none
-``manifest.txt``                SHA-256 and size of every file
+``README.txt``                  notes on the views                       none
+``manifest.txt``                the commit, tree state, SHA-256 and      none
+                                size of every file
 =============================== ======================================== ==========================
 
 The engine's signal pins are on M5 at the south and north edges and on M4 at
@@ -137,13 +141,13 @@ every reset.
 ============== ===================================== ============================================
 Reset          Clears                                Effect on the other domains
 ============== ===================================== ============================================
-``rst_n``      loads, passes and BIST; the link's    the ring completes a handshake that was
-               FIFO and credit counter;              under way; a TAP request that is still set
-               ``ld_ready``, ``me_valid`` and        does not start BIST again
-               ``me_open`` are low
-``ring_rst_n`` SCALE and BIAS (back to zero),        a pass waiting to start waits until the
-               packets in the node;                  ring leaves reset; a running pass goes on
-               ``ring_out_valid`` is low
+``rst_n``      loads, passes, BIST, the link's FIFO  the ring completes a handshake that was
+               and credit counter, with              under way, and a TAP request that is still
+               ``ld_ready``, ``me_valid`` and        set does not start BIST again
+               ``me_open`` low
+``ring_rst_n`` SCALE and BIAS, which go back to      a pass waiting to start waits until the
+               zero, and the packets in the node,    ring leaves reset, and a running pass goes
+               with ``ring_out_valid`` low           on
 ``tap_trst_n`` TAP state, instruction and BIST       a running BIST is aborted
                request
 ============== ===================================== ============================================
@@ -176,9 +180,9 @@ engine's registers.
 Edge   Layer  Ports                                        Budget outside the engine
 ====== ====== ============================================ ================================
 south  M5     ``clk``, ``rst_n``, the load stream, the     load stream 450 ps in and 500 ps
-              scan pins                                    out; scan pins 40% of the period
+              scan pins                                    out, scan pins 40% of the period
 east   M4     the link (``me_*``)                          650 ps in and out
-north  M5     the ring (``ring_*``) and the TAP            ring 1.6 ns; TAP 40% of the
+north  M5     the ring (``ring_*``) and the TAP            ring 1.6 ns, TAP 40% of the
                                                            period (8 ns)
 ====== ====== ============================================ ================================
 
@@ -228,9 +232,9 @@ Each memory has M5 straps of its own that take its M4 rails up to M6.
 The bumps form a 50 um array for each rail, one VDD and one VSS bump in every
 50 by 50 um, each on a 20 um landing pad. A bump of a rail stands where that
 rail's M8 and M9 straps cross, and the M8 straps start 5 um into the core,
-ground first. ``make bump-sources`` writes the positions of
-the routed layout into ``signoff/attn_engine.bumps.toml``, which the sign-off
-reads, and the chip's bump map must put a bump at each of them. In the current
+ground first. ``make bump-sources`` writes the positions of the routed
+layout into ``signoff/attn_engine.bumps.toml``, which the sign-off reads, and
+the chip's bump map must put a bump at each of them. In the current
 layout the VDD bumps stand at x = 31.08 + 50i um (i from 0 to 11) and
 y = 31.88 + 50j um (j from 0 to 5), and the VSS bumps at x = 6.08 + 50i um
 (i from 0 to 12) and y = 6.88 + 50j um (j from 0 to 6), from the die's lower
@@ -342,22 +346,22 @@ pins. Every register shifts its bit 0 out first.
 Instruction   Register       Length Use
 ============= ============== ====== ===============================================
 0001          IDCODE         32     0x1A77E001, selected after reset
-0100          BIST_REQUEST   1      request level; 1 starts a test, 0 cancels or
-                                    aborts it
-0101          BIST_STATUS    39     busy, done, pass and the failure map; data
-                                    shifted in is ignored
+0100          BIST_REQUEST   1      request level, where 1 starts a test and 0
+                                    cancels or aborts it
+0101          BIST_STATUS    39     busy, done, pass and the failure map, with
+                                    the data shifted in ignored
 1111, others  BYPASS         1      captures 0
 ============= ============== ====== ===============================================
 
 A test runs March C− on all 36 memories at once, 2,560 operations at the
 rate of clk (1.0 GHz in mode bist). It needs ``rst_n`` released and
-``scan_mode`` low. While it runs ``ld_ready`` is low, and a request made during a pass waits
-for the pass to end. The sequence is:
+``scan_mode`` low. While it runs ``ld_ready`` is low, and a request made
+during a pass waits for the pass to end. The sequence is:
 
 1. Load instruction 0100 and shift a 1 into BIST_REQUEST. The request rises at
    Update-DR.
 2. Wait. From Update-DR to the end of the test the testbench counts 2,582
-   clk cycles on the RTL and on the final netlists, about 129 cycles of
+   clk cycles on the RTL and in the netlist simulation, about 129 cycles of
    ``tck`` at 50 MHz, and done reaches the TAP two ``tck`` cycles later. With
    the clocks at those rates we wait 135 ``tck`` cycles in Run-Test/Idle,
    plus the rest of any pass that was running.
@@ -373,10 +377,10 @@ shifted there while the test runs aborts it, as does a TAP reset.
 Bits      Field   Meaning
 ========= ======= ===============================================================
 [0]       busy    the test is running
-[1]       done    the test has finished; held until the next start or a core
+[1]       done    the test has finished, held until the next start or a core
                   reset
-[2]       pass    no memory failed; zero until done
-[38:3]    map     one sticky fail bit for each memory; zero until done
+[2]       pass    no memory failed, zero until done
+[38:3]    map     one sticky fail bit for each memory, zero until done
 ========= ======= ===============================================================
 
 Map bit b is status bit b + 3. The slices are numbered 0 to 3 from west to
@@ -409,8 +413,8 @@ below rests on it and is an estimate.
 ============================ =====================================================
 Figure                       How the memory is taken
 ============================ =====================================================
-timing at SS and FF of the   the typical view with a 10% derate, twice the
-paths through a memory       cells', in both levels' constraints and models
+memory timing at SS and FF   the typical view with a 10% derate, twice the
+                             cells', in both levels' constraints and models
 power of both levels         the kit's Liberty charges 2.69 mW of internal power
                              in every cycle, active or not, so each memory counts
                              about 2.8 mW in the workload
