@@ -39,8 +39,8 @@ files of each level's folder are:
 File                            Contents                                 Mode and corner
 =============================== ======================================== ==========================
 ``<level>.gds``                 layout, with the slices merged into the  all
-                                engine's, and the memories left as
-                                empty cells
+                                engine's, and the memories referenced
+                                but not defined
 ``<level>.lef``                 abstract with the signal pins, the       all
                                 supply pins on M6 (slice) or M9
                                 (engine), and M1 up to that layer
@@ -92,9 +92,11 @@ they belong with the level's own netlist and parasitics. The three SPEF files
 hold the same extraction, one for each corner so that each corner's timing
 reads its own file.
 
-The memories have no layout in the kit. Their cell stays empty in both GDS
-files, a black box at its LEF pins, and the chip must merge its memory layout
-in its place. The kit's LEF view is not drawn into the GDS, because it puts
+The memories have no layout in the kit. Both GDS files place a cell named
+``fakeram_256x128`` at each memory's position (8 in the slice, 4 in the
+engine's top) without defining it, so the chip's memory layout, read in under
+that name, fills them. A tool that refuses undefined cells needs it present
+before it reads the engine. The kit's LEF view is not drawn into the GDS, because it puts
 each M4 signal pin 24 nm from the memory's own supply rails, closer than the
 40 nm that rule M4.S.2 allows.
 
