@@ -96,9 +96,9 @@ The memories have no layout in the kit. Both GDS files place a cell named
 ``fakeram_256x128`` at each memory's position (8 in the slice, 4 in the
 engine's top) without defining it, so the chip's memory layout, read in under
 that name, fills them. A tool that refuses undefined cells needs it present
-before it reads the engine. The kit's LEF view is not drawn into the GDS, because it puts
-each M4 signal pin 24 nm from the memory's own supply rails, closer than the
-40 nm that rule M4.S.2 allows.
+before it reads the engine. The kit's LEF view is not drawn into the GDS,
+because it puts each M4 signal pin 24 nm from the memory's own supply rails,
+closer than the 40 nm that rule M4.S.2 allows.
 
 Clocks
 ------
