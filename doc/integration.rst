@@ -65,32 +65,32 @@ File                            Contents                                 Mode an
 =============================== ======================================== ==========================
 
 The engine's signal pins are on M5 at the south and north edges and on M4 at
-the east edge. The abstract blocks M1 to M9 over the whole engine, so no
-wire of the chip crosses it. The slice's signal pins are on M5 at its south
+the east edge. The abstract blocks M1 to M9 over the whole engine, and no
+wire of the chip may cross it. The slice's signal pins are on M5 at its south
 edge, and its abstract blocks M1 to M6.
 
 Each Liberty model stands for its level in func mode at one corner: SS (0.63 V,
 100 C), TT or FF. It was written from the func constraints with propagated
-clocks, so it contains the level's own clock tree as clock-tree-path arcs from
-``clk``, ``ring_clk`` and ``tck``. Mode bist has the func constraints, so the
+clocks, and it contains the level's clock tree as clock-tree-path arcs from
+``clk``, ``ring_clk`` and ``tck``. Mode bist has the func constraints, and the
 func model stands for it as well. A model leaves out:
 
 * the modes shift and capture, which are timed from the netlist, the
-  parasitics and the mode's constraints;
+  parasitics and the mode's constraints
 * the paths between the level's registers, the slices' included, which the
-  block's sign-off covers;
+  block's sign-off covers
 * the timing exceptions with ``-through`` or ``-to``, which the model writer
   drops (in func these are the bounds on the wires of the clock crossings,
-  which lie wholly inside the engine);
+  which lie wholly inside the engine)
 * the on-chip-variation derate on its clock-to-output arcs. The chip must
-  apply 5% early and late there, as the block's own constraints do. The setup
+  apply 5% early and late there, as the block's constraints do. The setup
   and hold figures of the inputs already include it.
 
 The written constraints refer their port delays to a register of the layout
 (``-reference_pin``) whose clock arrives at the mean arrival of its clock, so
-they belong with the level's own netlist and parasitics. The three SPEF files
-hold the same extraction, one for each corner so that each corner's timing
-reads its own file.
+they belong with the level's netlist and parasitics. The three SPEF files
+hold the same extraction, one for each corner, to let each corner's timing
+read a file of its own.
 
 The memories have no layout in the kit. Both GDS files place a cell named
 ``fakeram_256x128`` at each memory's position (8 in the slice, 4 in the
@@ -113,7 +113,7 @@ Clock            Source                                  func, capture, shift
 ``tck``          the chip's TAP                          20 ns          20 ns
 ================ ======================================= ============== ===========================
 
-The three clocks are asynchronous in func and bist, and every crossing is
+The three clocks are asynchronous in func and bist, and all crossings are
 synchronized inside the engine. In shift the tester drives ``clk`` and
 ``ring_clk`` from its one shift clock, in phase, because a chain passes from
 ring_clk flops to clk flops through a lockup latch. The shift rate is 100 MHz,
@@ -123,8 +123,8 @@ chain.
 Port budgets count from the mean arrival of each clock at the engine's
 registers, not from the clock pin. The models carry the insertion delay from
 each clock pin to the registers as its ``min_clock_tree_path`` and
-``max_clock_tree_path`` arcs, so the chip's clock tree can balance the
-engine's registers against the matrix engine's link flops with them. Within
+``max_clock_tree_path`` arcs, which the chip's clock tree uses to balance the
+engine's registers against the matrix engine's link flops. Within
 the engine, skew stays within 100 ps and the registers on port paths within
 30 ps of the mean.
 
@@ -133,12 +133,12 @@ Resets
 
 The three resets are active low and asynchronous. Each may be asserted at any
 time and in any order relative to the others, and each is released through a
-two-stage synchronizer of its own domain, so the chip need not time a release
+two-stage synchronizer in its domain, and the chip need not time a release
 to any clock. The logic behind ``rst_n`` and ``ring_rst_n`` uses synchronous
-resets, so its clock must run while the reset is low. The testbench holds
+resets, and their clocks must run while the reset is low. The testbench holds
 ``rst_n`` low for as little as one cycle. ``tap_trst_n`` resets the TAP
 directly and needs no ``tck`` edge. The memories keep their contents through
-every reset.
+all resets.
 
 ============== ===================================== ============================================
 Reset          Clears                                Effect on the other domains
@@ -161,13 +161,13 @@ edge of ``clk`` at which ``rst_n`` is high as edge 1, ``me_open`` rises at edge
 because beats and credits in flight are lost when either end is reset. The
 chip must therefore:
 
-* reset the matrix engine's end of the link with the same ``rst_n``;
+* reset the matrix engine's end of the link with the same ``rst_n``
 * let the matrix engine return its free entries as credits only after it has
-  sampled ``me_open`` high;
+  sampled ``me_open`` high
 * never grant the engine more than 63 credits, where its counter saturates.
 
 The two ends then agree however far apart they leave reset. The engine's
-output FIFO holds 16 beats, so a credit that returns within 16 cycles keeps
+output FIFO holds 16 beats, and a credit that returns within 16 cycles keeps
 the link at full rate.
 
 Placement beside the matrix engine
@@ -188,22 +188,22 @@ north  M5     the ring (``ring_*``) and the TAP            ring 1.6 ns, TAP 40% 
                                                            period (8 ns)
 ====== ====== ============================================ ================================
 
-The matrix engine's link flops sit across the tile, so the link's cycle is
+The matrix engine's link flops sit across the tile, and the link's cycle is
 split unevenly: 650 ps belong to the chip and 350 ps to the engine. The 350 ps
 cover the clock-to-Q of the link registers against the east edge, an output
 buffer and about 50 um of wire, and nothing else stands between them and the
 pins. The chip must therefore:
 
-* place the engine with its east edge facing its matrix engine;
+* place the engine with its east edge facing its matrix engine
 * bring ``me_valid``, ``me_data``, ``me_tag`` and ``me_open`` to the matrix
   engine's flops within 650 ps, including the wire, those flops' setup and
-  any skew between them and the engine's registers;
+  any skew between them and the engine's registers
 * deliver ``me_credit`` at its pin within 650 ps of the clock edge, including
-  the matrix engine's clock-to-Q;
+  the matrix engine's clock-to-Q
 * check hold at both ends with the models' minimum arcs, because the engine's
   constraints take 0 ps outside for hold.
 
-The engine's constraints take a ``BUFx4_ASAP7_75t_R`` driver on every input,
+The engine's constraints take a ``BUFx4_ASAP7_75t_R`` driver on each input,
 the clocks included, a load of 10 fF on each link output, and 4 fF on
 ``ld_ready``, the ring outputs, ``tap_tdo`` and ``scan_out``. A longer wire
 than these stand for must be buffered by the chip, or timed with the models
@@ -231,7 +231,7 @@ top     M8, M9   1.6 um, M9 the supply pins   50 um for each rail
 
 Each memory has M5 straps of its own that take its M4 rails up to M6.
 
-The bumps form a 50 um array for each rail, one VDD and one VSS bump in every
+The bumps form a 50 um array for each rail, one VDD and one VSS bump in each
 50 by 50 um, each on a 20 um landing pad. A bump of a rail stands where that
 rail's M8 and M9 straps cross, and the M8 straps start 5 um into the core,
 ground first. ``make bump-sources`` writes the positions of the routed
@@ -247,11 +247,11 @@ offsets from each other that are whole multiples of 50 um. A mirrored engine
 would move its bumps off the array.
 
 The static drop is checked twice, each against a share of the 3% that the
-specification allows in all. The drops of the two levels add, so the engine's
-top gets 2.4% and a slice 0.6%. The sign-off command takes its own workload
-at 1.0 times, against 1.92% and 0.48%. The project's own check (``make
+specification allows in all. Because the drops of the two levels add, the
+engine's top gets 2.4% and a slice 0.6%. The sign-off command takes the testbench's
+workload at 1.0 times, against 1.92% and 0.48%. The project's own check (``make
 ir-slice``, then ``make ir-engine``) takes 1.25 times the worse of the full-rate
-forward workload and BIST running every memory at once, with 3 mW for each
+forward workload and BIST running all 36 memories at once, with 3 mW for each
 active memory, against 2.4% and 0.6%.
 
 ================= ======================= ======== ======= =============================
@@ -288,7 +288,7 @@ bist      0             0           1.0 ns   4.0 ns     free                  BI
 ========= ============= =========== ======== ========== ===================== ==================
 
 With ``scan_mode`` high the reset synchronizers are bypassed, so ``rst_n`` and
-``ring_rst_n`` act directly on the logic, and every clock gate is open. In
+``ring_rst_n`` act directly on the logic, and the clock gates are open. In
 capture the paths between clk and ring_clk are bounded like the func
 crossings and not timed as one clock, so the patterns must not capture from
 one of these clocks into the other. The TAP is on no chain. The project's
@@ -301,13 +301,13 @@ Scan chains
 There are 40 chains. Chain i enters at ``scan_in[i]`` and leaves at
 ``scan_out[i]``, both on the south edge beside slice i div 10. It runs through
 that slice as the slice's chain i mod 10 (945 flops), then through 224 or 225
-of the top's flops, ring_clk flops first and clk flops last, so every
-``scan_out`` is launched by a clk flop. In the current layout chains 0, 5, 10,
+of the top's flops, ring_clk flops first and clk flops last. Each
+``scan_out`` is therefore launched by a clk flop. In the current layout chains 0, 5, 10,
 15, 20, 25, 30 and 35 hold 1,169 flops and the others 1,170, 46,792 in all.
 The reset synchronizers, the TAP and the memories are on no chain.
 
-Every scan flop is an SDFH, which has only an inverting output (QN), so the
-chains invert. The flop at position n of a chain stores the bit shifted in at
+The scan flops are SDFH cells, which have only an inverting output (QN), and
+the chains invert. The flop at position n of a chain stores the bit shifted in at
 ``scan_in`` inverted n − 1 times. A chain of L flops delivers that bit at
 ``scan_out`` after L rising edges of clk, inverted when L is odd. For example,
 a 1 shifted into chain 0 (1,169 flops) appears at ``scan_out[0]`` as a 0, and a
@@ -342,7 +342,7 @@ BIST through the TAP
 
 The TAP follows IEEE 1149.1 with a 4-bit instruction register, which captures
 0101. It has no boundary register, because the chip's own TAP covers the
-pins. Every register shifts its bit 0 out first.
+pins. Each register shifts its bit 0 out first.
 
 ============= ============== ====== ===============================================
 Instruction   Register       Length Use
@@ -409,8 +409,8 @@ top's dO1. The map then reads 0x800002004 (bits 2, 13 and 35), and the status
 Figures that rest on the typical-only memory model
 --------------------------------------------------
 
-The kit's memory has a typical Liberty view only, and no layout. Every figure
-below rests on it and is an estimate.
+The kit's memory has a typical Liberty view only, and no layout. The figures
+below rest on it and are estimates.
 
 ============================ =====================================================
 Figure                       How the memory is taken
@@ -430,6 +430,6 @@ The specification takes 3 mW for each active memory. In the workload a K or V
 memory's enable is high in 8.43% of the cycles, a Q memory's in 31.8% and a dO
 memory's in 15.9%, which gives 0.25, 0.95 and 0.48 mW. The power and the
 sign-off's drop therefore count the memories well above the specification's
-model, while the own check's BIST case counts all 36 at the full 3 mW. The
-chip's memory must be timed again at SS and FF with its own views, and the
+model, while the project's check counts, in its BIST case, all 36 at the full 3 mW. The
+chip's memory must be timed again at SS and FF with its real views, and the
 engine's setup and hold through the memories checked with them.
