@@ -248,11 +248,11 @@ would move its bumps off the array.
 
 The static drop is checked twice, each against a share of the 3% that the
 specification allows in all. Because the drops of the two levels add, the
-engine's top gets 2.4% and a slice 0.6%. The sign-off command takes the testbench's
-workload at 1.0 times, against 1.92% and 0.48%. The project's own check (``make
-ir-slice``, then ``make ir-engine``) takes 1.25 times the worse of the full-rate
-forward workload and BIST running all 36 memories at once, with 3 mW for each
-active memory, against 2.4% and 0.6%.
+engine's top gets 2.4% and a slice 0.6%. The sign-off command takes its
+configured workload at 1.0 times, against 1.92% and 0.48%. The project's own
+check (``make ir-slice``, then ``make ir-engine``) takes 1.25 times the worse
+of the full-rate forward workload and BIST running all 36 memories at once,
+with 3 mW for each active memory, against 2.4% and 0.6%.
 
 ================= ======================= ======== ======= =============================
 Check             Load                    Level    Limit   VDD / VSS
