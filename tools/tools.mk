@@ -30,6 +30,8 @@ tools-present:
 
 # four-state simulation of the testbench: file list, top, seed, cache folder
 FOUR_STATE_SIM = poppy sim -f $(1) --top $(2) --seed $(3) --cache $(4)
+# the same simulator's thread cap, for compile and run: count
+FOUR_STATE_THREADS = --threads $(1) --build-threads $(1)
 # four-state simulation that also writes the switching activity (SAIF) of a scope from a time on,
 # arrays included: file list, top, seed, cache folder, activity file, scope, start in ps
 FOUR_STATE_ACTIVITY = $(call FOUR_STATE_SIM,$(1),$(2),$(3),$(4)) --activity $(5) --activity-scope $(6) \
