@@ -391,10 +391,18 @@ SIGNOFF_OWN := check-floorplan check-scan-final-slice check-scan-final-engine ch
                check-cells-engine flat-timing ir-slice ir-engine scan-shift-sim bist-netlist-sim
 .PHONY: signoff signoff-slice signoff-engine check-scan-final-slice check-scan-final-engine \
         check-cells-slice check-cells-engine
+SIGNOFF_JOBS ?= 6
+SIGNOFF_ARGS ?=
 signoff-slice: final-slice
-	signoff run signoff/attn_slice.toml
+	signoff run signoff/attn_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+
+# The committed feed points must be those of the grid just built.
 signoff-engine: final-engine
-	signoff run signoff/attn_engine.toml
+	@mkdir -p $(ENGINE)/bumps
+	@$(MAKE) --no-print-directory bump-sources BUMP_SOURCES=$(ENGINE)/bumps/attn_engine.bumps.toml
+	@cmp -s $(ENGINE)/bumps/attn_engine.bumps.toml $(BUMP_SOURCES) \
+	  || { echo "$(BUMP_SOURCES) differs from the built grid's bumps: run make bump-sources"; exit 1; }
+	signoff run signoff/attn_engine.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 check-scan-final-slice: $(SLICE)/scan_chains.txt
 check-scan-final-engine: $(ENGINE)/scan_chains.txt
 check-cells-slice:

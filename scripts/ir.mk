@@ -3,6 +3,7 @@
 # make ir-slice IR_DB=other/slice.odb IR_SPEF=other/slice.spef.
 
 IR_SIM_DIR ?= build/ir
+BUMP_SOURCES := signoff/attn_engine.bumps.toml
 IR_SOURCES := $(BENCH_RTL) $(wildcard rtl/*.svh) tb/attn_tb.f $(wildcard tb/*.sv tb/*.svh) scripts/ir/ir_bench.sv
 
 # activity windows: 4,096 cycles of the first forward pass from its 1,024th cycle, and 2,048
@@ -33,7 +34,7 @@ IR_ACTIVITY := $(IR_SIM_DIR)/workload.saif $(IR_SIM_DIR)/bist.saif
 IR_SCRIPTS := scripts/ir_check.tcl flow/common.tcl
 IR_RUN = IR_WORKLOAD=$(IR_SIM_DIR)/workload.saif IR_BIST=$(IR_SIM_DIR)/bist.saif $(PNR)
 
-.PHONY: ir-slice ir-engine ir-bad
+.PHONY: ir-slice ir-engine ir-engine-signoff-load ir-bad
 
 # slice: the routed slice, fed at its M6 pins; writes each slice's power for the engine
 ir-slice: IR_DB ?= $(SLICE)/final.odb
@@ -53,7 +54,24 @@ ir-engine: $(IR_ACTIVITY) $(IR_SCRIPTS)
 	@mkdir -p $(ENGINE)/reports
 	@LEVEL=attn_engine LEVEL_DIR=$(ENGINE) BLOCK_DIR=$(SLICE) IR_REPORTS=$(ENGINE)/reports IR_DB=$(IR_DB) \
 	  IR_SPEF=$(IR_SPEF) IR_SLICE_LEF=$(IR_SLICE_LEF) IR_SLICE_LIB=$(IR_SLICE_LIB) IR_SLICE_POWER=$(IR_SLICE_POWER) \
-	  $(IR_RUN) -log $(ENGINE)/reports/ir.log scripts/ir_check.tcl 2>&1 | $(PNR_QUIET) | grep -v "^\[INFO"
+	  IR_BUMPS=$(BUMP_SOURCES) $(IR_RUN) -log $(ENGINE)/reports/ir.log scripts/ir_check.tcl 2>&1 \
+	  | $(PNR_QUIET) | grep -v "^\[INFO"
+
+# The engine at the sign-off's own load: every instance at the power of the sign-off's power
+# report and each slice at the slice run's power, to compare the two analyses
+IR_SIGNOFF_DIR ?= build/signoff
+IR_SIGNOFF_POWER ?= $(IR_SIGNOFF_DIR)/attn_engine/power/instances.tsv
+IR_SIGNOFF_SLICE_MW ?=
+ir-engine-signoff-load: IR_DB ?= $(ENGINE)/final.odb
+ir-engine-signoff-load: $(IR_SCRIPTS)
+	@mkdir -p $(ENGINE)/reports/ir_signoff_load
+	@slice_mw=$(IR_SIGNOFF_SLICE_MW); test -n "$$slice_mw" \
+	  || slice_mw=$$(python3 -c "import json; print(json.load(open('$(IR_SIGNOFF_DIR)/attn_slice/report.json'))['figures']['power_mw'])") \
+	  || { echo "no slice power in $(IR_SIGNOFF_DIR)/attn_slice/report.json"; exit 1; }; \
+	LEVEL=attn_engine LEVEL_DIR=$(ENGINE) BLOCK_DIR=$(SLICE) IR_REPORTS=$(ENGINE)/reports/ir_signoff_load \
+	  IR_DB=$(IR_DB) IR_SLICE_LEF=$(SLICE)/attn_slice.lef IR_SLICE_LIB=$(SLICE)/attn_slice_%s.lib \
+	  IR_SIGNOFF_POWER=$(IR_SIGNOFF_POWER) IR_SIGNOFF_SLICE_MW=$$slice_mw IR_BUMPS=$(BUMP_SOURCES) \
+	  $(PNR) -log $(ENGINE)/reports/ir_signoff_load/ir.log scripts/ir_check.tcl 2>&1 | $(PNR_QUIET) | grep -v "^\[INFO"
 
 # The check must refuse the slice at ten times its load, by its own limit.
 ir-bad: IR_DB ?= $(SLICE)/final.odb
@@ -67,3 +85,11 @@ ir-bad: $(IR_ACTIVITY) $(IR_SCRIPTS) tests/cases/ir_tenfold_load.tcl
 	@grep -q "IR check failed: attn_slice: .* drops" $(SLICE)/reports/ir_bad/ir.log \
 	  || { echo "the IR check failed, but not by its limit"; exit 1; }
 	@echo "the slice at ten times its load was refused"
+
+# The sign-off's feed points at the bumps, written from the routed engine into a file that the
+# engine's sign-off configuration includes and the engine's own check reads
+.PHONY: bump-sources
+bump-sources: scripts/bump_sources.tcl
+	@test -f $(ENGINE)/final.odb || { echo "no routed engine in $(ENGINE)"; exit 1; }
+	@LEVEL_DIR=$(ENGINE) BLOCK_DIR=$(SLICE) BUMP_DB=$(ENGINE)/final.odb BUMP_OUTPUT=$(BUMP_SOURCES) \
+	  $(PNR) -log $(ENGINE)/bump_sources.log scripts/bump_sources.tcl 2>&1 | $(PNR_QUIET) | grep -v "^\[INFO"

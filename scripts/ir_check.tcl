@@ -11,6 +11,8 @@ set limit_pct [dict get {attn_slice 0.6 attn_engine 2.4} $level]
 set load_factor 1.25
 set macro_power 3e-3
 set memory_master fakeram_256x128
+# a feed point covers the M9 strap's width
+set bump_point_size 1.6
 
 proc fail {message} {
     puts "IR check failed: $message"
@@ -24,22 +26,67 @@ proc require {file} {
     return $file
 }
 
-# inputs
-set loads {workload bist}
-set activity_files [dict create workload [require $env(IR_WORKLOAD)] bist [require $env(IR_BIST)]]
+# inputs. With IR_SIGNOFF_POWER the load is the sign-off's own instead: every instance at the
+# power of the sign-off's power report, each slice at IR_SIGNOFF_SLICE_MW, at 1.0 times, so that
+# the two analyses can be compared on one load.
+set signoff_load [expr {[info exists env(IR_SIGNOFF_POWER)] && $env(IR_SIGNOFF_POWER) ne ""}]
+if {$signoff_load} {
+    set loads {signoff}
+    set load_factor 1.0
+    set limit_pct [expr {$limit_pct / 1.25}]
+} else {
+    set loads {workload bist}
+    set activity_files [dict create workload [require $env(IR_WORKLOAD)] bist [require $env(IR_BIST)]]
+}
 if {$level eq "attn_engine"} {
     read_libraries [list [require $env(IR_SLICE_LEF)]] \
         [list [require [format $env(IR_SLICE_LIB) tt]]] tt
-    set slice_power_file [require $env(IR_SLICE_POWER)]
+    if {!$signoff_load} {
+        set slice_power_file [require $env(IR_SLICE_POWER)]
+    }
 } else {
     read_libraries {} {} tt
 }
 read_db [require $env(IR_DB)]
-set_wire_values
-read_spef [require $env(IR_SPEF)]
-set ::clock_tree_built 1
-read_constraints $sdc func
-set_propagated_clock [all_clocks]
+# The power of each load is computed with the parasitics and constraints; the sign-off's load
+# comes with its powers.
+if {!$signoff_load} {
+    set_wire_values
+    read_spef [require $env(IR_SPEF)]
+    set ::clock_tree_built 1
+    read_constraints $sdc func
+    set_propagated_clock [all_clocks]
+}
+
+# The grid takes the kit's sheet resistance of each metal and the resistance of each cut, the
+# values that the sign-off's drop analysis also uses, in place of the wire values set for timing.
+set kit_resistance {
+    M1 1.268 M2 0.832 M3 0.654 M4 0.487 M5 0.463 M6 0.38 M7 0.401 M8 0.401 M9 0.401
+    V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3
+}
+dict for {layer ohms} $kit_resistance {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
+
+# The analysis would also feed each rail over all of its pins, so the pin shapes become plain
+# wires of the rail and only the sources below feed it.
+foreach net_name {VDD VSS} {
+    set net [[ord::get_db_block] findNet $net_name]
+    set wire [odb::dbSWire_create $net ROUTED]
+    set pin_boxes($net_name) {}
+    foreach bterm [$net getBTerms] {
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                odb::dbSBox_create $wire [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] STRIPE
+                lappend pin_boxes($net_name) [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+            odb::dbBPin_destroy $bpin
+        }
+    }
+    if {[llength [$net getBTerms]] == 0} {
+        fail "$net_name has no pin"
+    }
+}
 
 # A test case edits the design here, to show that the check can fail.
 if {[info exists env(CASE)] && $env(CASE) ne ""} {
@@ -189,63 +236,71 @@ proc load_power {activity prefix slice_power} {
     return [list $powers $cells $memories $active]
 }
 
-# Sources of a rail. The engine is fed by a bump wherever the rail's own M8 and M9 straps
-# cross, every 50 um each way. A slice is fed through its M6 pins, which meet the top's M7
-# straps of the same rail every 5.4 um.
-proc write_sources {net file} {
+# Sources of a rail. The engine is fed at the bumps' points on its M9 straps, the same points
+# that the sign-off's drop analysis takes from its configuration. A slice is fed through its M6
+# pins, which meet the top's M7 straps of the same rail every 5.4 um.
+proc bump_points {net} {
+    set text [read [open [require $::env(IR_BUMPS)]]]
+    set first [string first "sources.$net = \[" $text]
+    set last [string first "\n\]" $text $first]
+    if {$first < 0 || $last < 0} {
+        fail "no $net sources in $::env(IR_BUMPS)"
+    }
+    set points [regexp -all -inline {\["M9", ([0-9.]+), ([0-9.]+)\]} [string range $text $first $last]]
+    if {[llength $points] == 0} {
+        fail "no M9 points for $net in $::env(IR_BUMPS)"
+    }
+    return [lmap {match x y} $points {list $x $y}]
+}
+proc feed_rail {net file} {
     set block [ord::get_db_block]
-    set volts [expr {$net eq "VDD" ? $::supply : 0.0}]
-    set channel [open $file w]
-    set count 0
+    set tech [ord::get_db_tech]
+    set boxes {}
     if {$::level eq "attn_engine"} {
-        set straps {M8 {} M9 {}}
-        foreach wire [[$block findNet $net] getSWires] {
-            foreach box [$wire getWires] {
-                if {[$box isVia]} continue
-                set layer [[$box getTechLayer] getName]
-                if {[dict exists $straps $layer]} {
-                    dict lappend straps $layer [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-                }
-            }
-        }
-        foreach row [dict get $straps M8] {
-            lassign $row x0 y0 x1 y1
-            foreach column [dict get $straps M9] {
-                lassign $column u0 v0 u1 v1
-                if {$u1 < $x0 || $u0 > $x1 || $v1 < $y0 || $v0 > $y1} continue
-                puts $channel [format "%.3f, %.3f, %.3f, %.3f" [ord::dbu_to_microns [expr {($u0 + $u1) / 2}]] \
-                    [ord::dbu_to_microns [expr {($y0 + $y1) / 2}]] [ord::dbu_to_microns [expr {$u1 - $u0}]] $volts]
-                incr count
-            }
+        set half [ord::microns_to_dbu [expr {$::bump_point_size / 2}]]
+        foreach point [bump_points $net] {
+            lassign $point x y
+            set x [ord::microns_to_dbu $x]
+            set y [ord::microns_to_dbu $y]
+            lappend boxes [list M9 [expr {$x - $half}] [expr {$y - $half}] [expr {$x + $half}] [expr {$y + $half}]]
         }
     } else {
-        set pitch 5.4
-        foreach pin [[$block findBTerm $net] getBPins] {
-            foreach box [$pin getBoxes] {
-                if {[[$box getTechLayer] getName] ne $::grid_pin_layer} continue
-                set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
-                set end [ord::dbu_to_microns [$box xMax]]
-                for {set x [expr {[ord::dbu_to_microns [$box xMin]] + $pitch / 2}]} {$x < $end} \
-                        {set x [expr {$x + $pitch}]} {
-                    puts $channel [format "%.3f, %.3f, 0.500, %.3f" $x $y $volts]
-                    incr count
-                }
+        set pitch [ord::microns_to_dbu 5.4]
+        set half [ord::microns_to_dbu 0.25]
+        foreach box $::pin_boxes($net) {
+            lassign $box layer x0 y0 x1 y1
+            if {$layer ne $::grid_pin_layer} continue
+            for {set x [expr {$x0 + $pitch / 2}]} {$x < $x1} {incr x $pitch} {
+                lappend boxes [list $layer [expr {$x - $half}] $y0 [expr {$x + $half}] $y1]
             }
         }
     }
-    close $channel
-    if {$count == 0} {
+    if {[llength $boxes] == 0} {
         fail "no sources found for $net"
     }
-    return $count
+    set pin [odb::dbBPin_create [lindex [[$block findNet $net] getBTerms] 0]]
+    set channel [open $file w]
+    foreach box $boxes {
+        lassign $box layer x0 y0 x1 y1
+        odb::dbBox_create $pin [$tech findLayer $layer] $x0 $y0 $x1 $y1
+        puts $channel [format "%s %.3f %.3f %.3f %.3f" $layer {*}[lmap value [lrange $box 1 end] {ord::dbu_to_microns $value}]]
+    }
+    close $channel
+    $pin setPlacementStatus FIRM
+    return [llength $boxes]
 }
 
 # One rail at one load: the worst drop at any cell's or memory's supply pin, from the voltage
 # file that the analysis writes, and where it falls
-proc analyze_rail {net load sources total} {
+proc analyze_rail {net load total} {
     set voltages $::reports/ir_${load}_$net.csv
     file delete $voltages
-    if {[catch {analyze_power_grid -net $net -vsrc $sources -voltage_file $voltages} message]} {
+    # IR_CURRENTS also writes each segment's current, to see where the current flows
+    set currents {}
+    if {[info exists ::env(IR_CURRENTS)] && $::env(IR_CURRENTS) ne ""} {
+        set currents [list -enable_em -em_outfile $::reports/ir_${load}_${net}_currents.csv]
+    }
+    if {[catch {analyze_power_grid -net $net -voltage_file $voltages {*}$currents} message]} {
         fail "analysis of $net at the $load load: $message"
     }
     if {![file exists $voltages]} {
@@ -276,10 +331,50 @@ proc analyze_rail {net load sources total} {
     return [list $worst $total {*}$where]
 }
 
+# The sign-off's load, from its power report (instance, cell, internal, switching, leakage and
+# total watts), with the slices at the power given for each
+proc signoff_power {} {
+    set channel [open [require $::env(IR_SIGNOFF_POWER)] r]
+    gets $channel header
+    if {[lindex [split $header \t] end] ne "total_w"} {
+        fail "$::env(IR_SIGNOFF_POWER) does not end its columns with total_w"
+    }
+    set listed [dict create]
+    set cells 0.0
+    set memories 0.0
+    set active 0
+    while {[gets $channel line] >= 0} {
+        set fields [split $line \t]
+        if {[llength $fields] != 6 || ![string is double -strict [lindex $fields 5]]} {
+            fail "unparsed line in $::env(IR_SIGNOFF_POWER): $line"
+        }
+        lassign $fields name master internal switching leakage power
+        if {$master eq "attn_slice"} {
+            set power [expr {$::env(IR_SIGNOFF_SLICE_MW) * 1e-3}]
+        } elseif {$master eq $::memory_master} {
+            set memories [expr {$memories + $power}]
+            incr active
+        } else {
+            set cells [expr {$cells + $power}]
+        }
+        dict set listed [string map {\\ {}} $name] $power
+    }
+    close $channel
+    set powers [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        set plain [string map {\\ {}} [$inst getName]]
+        if {![dict exists $listed $plain]} {
+            fail "[$inst getName] is not in $::env(IR_SIGNOFF_POWER)"
+        }
+        dict set powers [$inst getName] [dict get $listed $plain]
+    }
+    return [list $powers $cells $memories $active]
+}
+
 # activity and power of each load
 set slice_instances {u_slice0 u_slice1 u_slice2 u_slice3}
 set slice_power [dict create]
-if {$level eq "attn_engine"} {
+if {$level eq "attn_engine" && !$signoff_load} {
     set channel [open $slice_power_file r]
     while {[gets $channel line] >= 0} {
         if {[string match #* $line] || [string trim $line] eq ""} continue
@@ -296,50 +391,59 @@ if {$level eq "attn_engine"} {
     }
 }
 
+# The rails are fed only at their sources, as pins of their own.
+foreach net {VDD VSS} {
+    feed_rail $net $reports/ir_sources_$net.txt
+}
+
 set summary {}
 set slice_lines {}
 foreach load $loads {
-    set activity [read_activity [dict get $activity_files $load]]
-    lassign [window_of $activity] cycles
-    set prefixes [expr {$level eq "attn_slice" ? [lmap inst $slice_instances { string cat $inst . }] : [list {}]}]
-    set worst_total -1.0
-    foreach prefix $prefixes {
-        lassign [annotate $activity $prefix] registers missed
-        if {$registers == 0 || [llength $missed] > 0.05 * $registers} {
-            fail "[llength $missed] of $registers registers have no activity in the $load file (first [lindex $missed 0])"
+    if {$load eq "signoff"} {
+        lassign [signoff_power] worst_powers cells memories active
+        set worst_total [tcl::mathop::+ {*}[dict values $worst_powers]]
+        dict set summary $load [list $design 0 $worst_total $cells $memories $active]
+    } else {
+        set activity [read_activity [dict get $activity_files $load]]
+        lassign [window_of $activity] cycles
+        set prefixes [expr {$level eq "attn_slice" ? [lmap inst $slice_instances { string cat $inst . }] : [list {}]}]
+        set worst_total -1.0
+        foreach prefix $prefixes {
+            lassign [annotate $activity $prefix] registers missed
+            if {$registers == 0 || [llength $missed] > 0.05 * $registers} {
+                fail "[llength $missed] of $registers registers have no activity in the $load file (first [lindex $missed 0])"
+            }
+            lassign [load_power $activity $prefix \
+                [expr {$level eq "attn_engine" ? [dict get $slice_power $load] : {}}]] powers cells memories active
+            set total [expr {[tcl::mathop::+ {*}[dict values $powers]]}]
+            set name [expr {$prefix eq "" ? $design : [string trimright $prefix .]}]
+            puts [format "%-9s %-10s cells %6.2f mW, memories %6.2f mW (%d active), total %6.2f mW at %.2f times, %d of %d registers annotated" \
+                $load $name [expr {$cells * 1e3}] [expr {$memories * 1e3}] $active [expr {$total * 1e3}] $load_factor \
+                [expr {$registers - [llength $missed]}] $registers]
+            lappend slice_lines [format "%-9s %-10s %.6e %.6e %d" $load $name [expr {$cells / $load_factor}] \
+                [expr {$memories / $load_factor}] $active]
+            if {$total > $worst_total} {
+                set worst_total $total
+                set worst_powers $powers
+                set worst_name $name
+                set worst_figures [list $cells $memories $active]
+            }
         }
-        lassign [load_power $activity $prefix \
-            [expr {$level eq "attn_engine" ? [dict get $slice_power $load] : {}}]] powers cells memories active
-        set total [expr {[tcl::mathop::+ {*}[dict values $powers]]}]
-        set name [expr {$prefix eq "" ? $design : [string trimright $prefix .]}]
-        puts [format "%-9s %-10s cells %6.2f mW, memories %6.2f mW (%d active), total %6.2f mW at %.2f times, %d of %d registers annotated" \
-            $load $name [expr {$cells * 1e3}] [expr {$memories * 1e3}] $active [expr {$total * 1e3}] $load_factor \
-            [expr {$registers - [llength $missed]}] $registers]
-        lappend slice_lines [format "%-9s %-10s %.6e %.6e %d" $load $name [expr {$cells / $load_factor}] \
-            [expr {$memories / $load_factor}] $active]
-        if {$total > $worst_total} {
-            set worst_total $total
-            set worst_powers $powers
-            set worst_name $name
-            set worst_figures [list $cells $memories $active]
-        }
+        unset activity
+        dict set summary $load [list $worst_name $cycles $worst_total {*}$worst_figures]
     }
-    unset activity
-    dict set summary $load [list $worst_name $cycles $worst_total {*}$worst_figures]
 
     # drop at this load
     dict for {name power} $worst_powers {
         set_pdnsim_inst_power -inst $name -power $power
     }
     foreach net {VDD VSS} {
-        set sources $reports/ir_sources_$net.txt
-        write_sources $net $sources
-        dict set summary $load $net [analyze_rail $net $load $sources $worst_total]
+        dict set summary $load $net [analyze_rail $net $load $worst_total]
     }
 }
 
 # The slice's own totals at 1.0 times, for the engine's run
-if {$level eq "attn_slice"} {
+if {$level eq "attn_slice" && !$signoff_load} {
     set channel [open $reports/ir_slice_power.txt w]
     puts $channel "# load instance cells_W memories_W active_memories, at 1.0 times"
     puts $channel [join $slice_lines "\n"]

@@ -1,5 +1,6 @@
 # Sign-off of the engine top
-include = "signoff/attn_engine.limits.toml"
+# The bump array's feed points are generated from the routed grid (make bump-sources).
+include = ["signoff/attn_engine.limits.toml", "signoff/attn_engine.bumps.toml"]
 design = "design.json"
 
 # where the slice's views are read from
@@ -94,3 +95,10 @@ from = ["tap_trst_n"]
 to = ["u_tap.bist_request", "u_tap.instruction", "u_tap.state", "u_tap.tdo"]
 reason = "IEEE 1149.1 resets the TAP asynchronously from TRST while TCK may be stopped; the bench's bist run pulses tap_trst_n with TCK stopped and reads IDCODE at once"
 
+# Memory power. The kit's memory is a stand-in whose Liberty charges 2.69 mW of internal power in
+# every clock cycle, active or not, so each memory counts about 2.83 mW in the workload. The
+# specification takes 3 mW for each memory while it is active: the Q memories' enable (ce_in) is
+# high in 31.8% of the cycles (0.95 mW) and the dO memories' in 15.9% (0.48 mW). power.macro_mw
+# can only add to Liberty's figure (the check refuses a value below zero), so none is set, and
+# the memories count more than the specification's model. The slices count their own run's
+# power, whose memories are taken the same way.

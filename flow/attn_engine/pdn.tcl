@@ -15,8 +15,17 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.32 -pitch 5.4 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing [expr {$bump_pitch / 2 - 1.6}] -pitch $bump_pitch -offset 5.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing [expr {$bump_pitch / 2 - 1.6}] -pitch $bump_pitch -offset 5.0
+set bump_spacing [expr {$bump_pitch / 2 - $bump_strap_width}]
+add_pdn_stripe -grid core -layer M8 -width $bump_strap_width -spacing $bump_spacing -pitch $bump_pitch \
+    -offset $bump_row_offset
+if {$extra_m8_rows} {
+    add_pdn_stripe -grid core -layer M8 -width $bump_strap_width -spacing $bump_spacing -pitch $bump_pitch \
+        -offset [expr {$bump_row_offset + $bump_pitch / 4}]
+}
+set column_offset [bump_column_offset]
+puts [format "bump columns: M9 offset %.3f um" $column_offset]
+add_pdn_stripe -grid core -layer M9 -width $bump_strap_width -spacing $bump_spacing -pitch $bump_pitch \
+    -offset $column_offset
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
