@@ -13,7 +13,7 @@ BIST_NETLIST_ARGS ?= +test=bist +seed=1 +period_ns=1.0
 NETLIST_SIM_VERILATOR = verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
   -j $(NETLIST_SIM_JOBS) -v $(NETLIST_SIM_DIR)/cells.v
 
-.PHONY: scan-shift-sim bist-netlist-sim
+.PHONY: scan-shift-sim bist-netlist-sim scan-shift-sim-bad
 
 # The Liberty reader leaves out the clock gates, whose models are our own.
 $(NETLIST_SIM_DIR)/cells.v: $(TYPICAL_LIBS)
@@ -60,3 +60,37 @@ bist-netlist-sim: $(NETLIST_SIM_DIR)/bist/files.f $(NETLIST_SIM_SOURCES) $(wildc
 	cat $(NETLIST_SIM_DIR)/bist/run.log; \
 	echo "bist-netlist-sim: $$(( $$(date +%s) - start )) s"; \
 	[ $$status -eq 0 ] && grep -qx 'BENCH PASS' $(NETLIST_SIM_DIR)/bist/run.log && ! grep -q 'BENCH FAIL' $(NETLIST_SIM_DIR)/bist/run.log
+
+# Bad case. The flush runs on a copy of the engine netlist with one chain cut,
+# and passes only when it runs to the end, fails, and names the cut chain alone.
+NETLIST_SIM_BAD_CHAIN ?= 17
+NETLIST_SIM_BAD_NETLIST := $(NETLIST_SIM_DIR)/bad/attn_engine_chain$(NETLIST_SIM_BAD_CHAIN).v
+
+$(NETLIST_SIM_BAD_NETLIST): build/attn_engine/final.v $(NETLIST_SIM_CHAINS) scripts/scan_shift_sim/cut_chain.tcl
+	mkdir -p $(@D)
+	tclsh scripts/scan_shift_sim/cut_chain.tcl $(NETLIST_SIM_CHAINS) $(NETLIST_SIM_BAD_CHAIN) $< $@
+
+$(NETLIST_SIM_DIR)/bad/scan/files.f: scripts/scan_shift_sim/scan_shift.f scripts/scan_shift_sim/netlist.f
+	mkdir -p $(@D)
+	{ sed 's|^build/attn_engine/final.v$$|$(NETLIST_SIM_BAD_NETLIST)|' scripts/scan_shift_sim/netlist.f; \
+	  grep -v '^-f ' scripts/scan_shift_sim/scan_shift.f; } > $@
+	grep -qx '$(NETLIST_SIM_BAD_NETLIST)' $@ || { echo "netlist-sim: no engine netlist to replace in $@"; exit 1; }
+
+$(NETLIST_SIM_DIR)/bad/scan/Vscan_shift_tb: $(NETLIST_SIM_DIR)/bad/scan/files.f $(NETLIST_SIM_BAD_NETLIST) \
+    $(NETLIST_SIM_SOURCES) $(NETLIST_SIM_DIR)/cells.v
+	$(NETLIST_SIM_VERILATOR) --top-module scan_shift_tb -Mdir $(@D) -o Vscan_shift_tb -f $< \
+	  > $(@D)/build.log 2>&1 || { tail -n 30 $(@D)/build.log; exit 1; }
+
+scan-shift-sim-bad: $(NETLIST_SIM_DIR)/bad/scan/Vscan_shift_tb $(NETLIST_SIM_DIR)/chain_lengths.memh
+	@log=$(NETLIST_SIM_DIR)/bad/scan/run.log; \
+	start=$$(date +%s); \
+	$< +lengths=$(NETLIST_SIM_DIR)/chain_lengths.memh > $$log 2>&1; \
+	status=$$?; \
+	cat $$log; \
+	echo "scan-shift-sim-bad: $$(( $$(date +%s) - start )) s"; \
+	if [ $$status -ne 0 ] || ! grep -q '^scan_shift_tb: [0-9]* chains, lengths' $$log; then \
+	  echo "scan-shift-sim-bad: the flush did not run to its end"; exit 1; fi; \
+	grep -qx 'SCAN FAIL' $$log || { echo "scan-shift-sim-bad: the flush passed with chain $(NETLIST_SIM_BAD_CHAIN) cut"; exit 1; }; \
+	grep -qx 'scan_shift_tb: chains with errors: $(NETLIST_SIM_BAD_CHAIN)' $$log \
+	  || { echo "scan-shift-sim-bad: the report does not name chain $(NETLIST_SIM_BAD_CHAIN) alone"; exit 1; }; \
+	echo "scan-shift-sim-bad: the cut in chain $(NETLIST_SIM_BAD_CHAIN) was found"

@@ -15,6 +15,7 @@ module scan_shift_tb;
   logic [CHAINS-1:0] scan_out;
 
   int lengths [CHAINS];
+  int chain_errors [CHAINS];
   int errors = 0;
 
   // shift clock, with the ring's flops on the same clock as in shift mode
@@ -68,6 +69,7 @@ module scan_shift_tb;
     int shortest;
     int longest;
     int checked;
+    string failing;
 
     // expected lengths, one hex count a line in chain order
     if (!$value$plusargs("lengths=%s", length_file)) begin
@@ -117,6 +119,7 @@ module scan_shift_tb;
           checked++;
           if (scan_out[chain] !== expected) begin
             errors++;
+            chain_errors[chain]++;
             if (errors <= 20) begin
               $display("scan_shift_tb: chain %0d after %0d edges: scan_out %b, expected %b (bit %0d of the stream)",
                        chain, n + 1, scan_out[chain], expected, age);
@@ -129,6 +132,15 @@ module scan_shift_tb;
 
     $display("scan_shift_tb: %0d chains, lengths %0d to %0d, %0d bits checked, %0d errors",
              CHAINS, shortest, longest, checked, errors);
+    failing = "";
+    foreach (chain_errors[chain]) begin
+      if (chain_errors[chain] > 0) begin
+        failing = {failing, $sformatf(" %0d", chain)};
+      end
+    end
+    if (failing != "") begin
+      $display("scan_shift_tb: chains with errors:%s", failing);
+    end
     if (errors == 0 && checked == CHAINS * (MARKER_BITS + PATTERN_BITS)) begin
       $display("SCAN PASS");
     end else begin
