@@ -422,10 +422,10 @@ clean-slice:
 clean-engine:
 	rm -rf $(ENGINE)
 
-# README picture: the placed engine, reduced
-doc/images/engine_placed.png: $(ENGINE)/place.def
-	$(MAKE) picture LEVEL=attn_engine STAGE=place
-	convert $(ENGINE)/reports/place.png -resize 900x $@
+# README picture: the routed engine, slices and memories coloured, the top's wires shown
+doc/images/engine_routed.png: $(ENGINE)/final.def
+	$(MAKE) picture LEVEL=attn_engine STAGE=final ROUTES=top RESOLUTION=0.4
+	convert $(ENGINE)/reports/final.png -resize 900x $@
 
 # the routed slice, signal wires shown
 doc/images/slice_routed.png: $(SLICE)/final.def
