@@ -13,7 +13,7 @@ BIST_NETLIST_ARGS ?= +test=bist +seed=1 +period_ns=1.0
 NETLIST_SIM_VERILATOR = verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
   -j $(NETLIST_SIM_JOBS) -v $(NETLIST_SIM_DIR)/cells.v
 
-.PHONY: scan-shift-sim bist-netlist-sim scan-shift-sim-bad
+.PHONY: scan-shift-sim bist-netlist-sim scan-shift-sim-bad bist-netlist-sim-bad
 
 # The Liberty reader leaves out the clock gates, whose models are our own.
 $(NETLIST_SIM_DIR)/cells.v: $(TYPICAL_LIBS)
@@ -55,16 +55,22 @@ bist-netlist-sim: $(NETLIST_SIM_DIR)/bist/files.f $(NETLIST_SIM_SOURCES) $(wildc
 	@test -n '$(call FOUR_STATE_SIM,x,x,1,x)' || { echo "bist-netlist-sim: FOUR_STATE_SIM is not set"; exit 1; }
 	@start=$$(date +%s); \
 	$(call FOUR_STATE_SIM,$(NETLIST_SIM_DIR)/bist/files.f,attn_tb,1,$(NETLIST_SIM_DIR)/bist/cache) \
-	  $(BIST_NETLIST_ARGS) > $(NETLIST_SIM_DIR)/bist/run.log 2>&1; \
+	  $(call FOUR_STATE_THREADS,$(NETLIST_SIM_JOBS)) $(BIST_NETLIST_ARGS) > $(NETLIST_SIM_DIR)/bist/run.log 2>&1; \
 	status=$$?; \
 	cat $(NETLIST_SIM_DIR)/bist/run.log; \
 	echo "bist-netlist-sim: $$(( $$(date +%s) - start )) s"; \
 	[ $$status -eq 0 ] && grep -qx 'BENCH PASS' $(NETLIST_SIM_DIR)/bist/run.log && ! grep -q 'BENCH FAIL' $(NETLIST_SIM_DIR)/bist/run.log
 
-# Bad case. The flush runs on a copy of the engine netlist with one chain cut,
-# and passes only when it runs to the end, fails, and names the cut chain alone.
+# Bad cases. The flush runs on a copy of the engine netlist with one chain cut,
+# and BIST runs with a stuck bit in one memory that the bench does not plan
+# for. Each passes only when its simulation runs to the end, fails, and names
+# the fault: the cut chain alone, or the memory's bit alone in the failure map.
 NETLIST_SIM_BAD_CHAIN ?= 17
 NETLIST_SIM_BAD_NETLIST := $(NETLIST_SIM_DIR)/bad/attn_engine_chain$(NETLIST_SIM_BAD_CHAIN).v
+
+# slice 2 K1 is bit 17 of the map, which the bench prints as 9 hex digits
+BIST_BAD_MEMORY ?= u_slice2.*u_key1.
+BIST_BAD_MAP ?= 000020000
 
 $(NETLIST_SIM_BAD_NETLIST): build/attn_engine/final.v $(NETLIST_SIM_CHAINS) scripts/scan_shift_sim/cut_chain.tcl
 	mkdir -p $(@D)
@@ -94,3 +100,22 @@ scan-shift-sim-bad: $(NETLIST_SIM_DIR)/bad/scan/Vscan_shift_tb $(NETLIST_SIM_DIR
 	grep -qx 'scan_shift_tb: chains with errors: $(NETLIST_SIM_BAD_CHAIN)' $$log \
 	  || { echo "scan-shift-sim-bad: the report does not name chain $(NETLIST_SIM_BAD_CHAIN) alone"; exit 1; }; \
 	echo "scan-shift-sim-bad: the cut in chain $(NETLIST_SIM_BAD_CHAIN) was found"
+
+bist-netlist-sim-bad: $(NETLIST_SIM_DIR)/bist/files.f $(NETLIST_SIM_SOURCES) $(wildcard tb/*.sv tb/*.svh)
+	@test -n '$(call FOUR_STATE_SIM,x,x,1,x)' || { echo "bist-netlist-sim-bad: FOUR_STATE_SIM is not set"; exit 1; }
+	@mkdir -p $(NETLIST_SIM_DIR)/bad/bist
+	@log=$(NETLIST_SIM_DIR)/bad/bist/run.log; \
+	start=$$(date +%s); \
+	$(call FOUR_STATE_SIM,$<,attn_tb,1,$(NETLIST_SIM_DIR)/bad/bist/cache) \
+	  $(call FOUR_STATE_THREADS,$(NETLIST_SIM_JOBS)) $(BIST_NETLIST_ARGS) '+stuck_memory=$(BIST_BAD_MEMORY)' > $$log 2>&1; \
+	status=$$?; \
+	grep -v '^cycle ' $$log; \
+	echo "bist-netlist-sim-bad: $$(( $$(date +%s) - start )) s"; \
+	if [ $$status -gt 1 ] || ! grep -q '^attn_tb: .* errors, .* cycles$$' $$log; then \
+	  echo "bist-netlist-sim-bad: the run did not reach its end"; exit 1; fi; \
+	[ $$(grep -c '^fakeram_256x128: read bit .* stuck at 1 in ' $$log) -eq 1 ] \
+	  || { echo "bist-netlist-sim-bad: '$(BIST_BAD_MEMORY)' does not name exactly one memory"; exit 1; }; \
+	grep -qx 'BENCH FAIL' $$log || { echo "bist-netlist-sim-bad: the run passed with a stuck bit"; exit 1; }; \
+	grep -q 'BIST status .* seen busy 0 done 1 pass 0 map $(BIST_BAD_MAP)$$' $$log \
+	  || { echo "bist-netlist-sim-bad: no failure map names $(BIST_BAD_MEMORY) alone (map $(BIST_BAD_MAP))"; exit 1; }; \
+	echo "bist-netlist-sim-bad: the failure map names $(BIST_BAD_MEMORY) (map $(BIST_BAD_MAP))"
