@@ -226,7 +226,8 @@ slice   M6       0.288 um, the supply pins    5.4 um
 top     M1, M2   rails of 18 nm               0.54 um (every row)
 top     M5, M6   0.12 and 0.288 um            5.4 um
 top     M7       0.544 um                     5.4 um
-top     M8, M9   1.6 um, M9 the supply pins   50 um for each rail
+top     M8       1.6 um                       25 um for each rail
+top     M9       1.6 um, the supply pins      50 um for each rail
 ======= ======== ============================ =============================
 
 Each memory has M5 straps of its own that take its M4 rails up to M6.
@@ -237,10 +238,12 @@ rail's M8 and M9 straps cross, and the M8 straps start 5 um into the core,
 ground first. ``make bump-sources`` writes the positions of the routed
 layout into ``signoff/attn_engine.bumps.toml``, which the sign-off reads, and
 the chip's bump map must put a bump at each of them. In the current
-layout the VDD bumps stand at x = 31.08 + 50i um (i from 0 to 11) and
-y = 31.88 + 50j um (j from 0 to 5), and the VSS bumps at x = 6.08 + 50i um
+layout the VDD bumps stand at x = 49.504 + 50i um (i from 0 to 11) and
+y = 31.88 + 50j um (j from 0 to 5), and the VSS bumps at x = 24.504 + 50i um
 (i from 0 to 12) and y = 6.88 + 50j um (j from 0 to 6), from the die's lower
-left corner. The outer VSS pads reach up to 3.9 um past the die's edge.
+left corner. The columns are placed so that each slice's centre lies as near
+a VDD column as the pitch allows, and the M8 straps halfway between the bump
+rows carry no bumps. The outer VSS pads reach up to 8.1 um past the die's edge.
 Because 626.40 and 313.20 um are not multiples of 50 um, a chip-wide bump
 array stays regular only if the engines are placed in one orientation and at
 offsets from each other that are whole multiples of 50 um. A mirrored engine
@@ -257,14 +260,13 @@ with 3 mW for each active memory, against 2.4% and 0.6%.
 ================= ======================= ======== ======= =============================
 Check             Load                    Level    Limit   VDD / VSS
 ================= ======================= ======== ======= =============================
-sign-off          workload, 1.0 times     slice    0.48%   to be filled from the closing
-                                                           run
+sign-off          workload, 1.0 times     slice    0.48%   0.14% / 0.15%
 sign-off          workload, 1.0 times     engine   1.92%   to be filled from the closing
                                                            run
-own check         worse of forward and    slice    0.6%    to be filled from the closing
-                  BIST, 1.25 times                         run
-own check         worse of forward and    engine   2.4%    to be filled from the closing
-                  BIST, 1.25 times                         run
+own check         worse of forward and    slice    0.6%    0.418% / 0.415% (BIST)
+                  BIST, 1.25 times
+own check         worse of forward and    engine   2.4%    2.061% / 1.565% (BIST)
+                  BIST, 1.25 times
 ================= ======================= ======== ======= =============================
 
 Test

@@ -20,4 +20,7 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 17_slice_signoff,2026-12-21,attn_slice,signoff,35.3,0.0,11.8,0,0,7419.2,whole sign-off run: SIGNOFF PASS (27 passed); GDS with the memory as an empty black box
 18_engine_electrical,2026-12-21,attn_engine,final,-0.0,0.0,4.5,0,0,6101.6,every port buffered; repair keeps 10% slew margin and cuts wires over 35 um; rst_n removal repaired in flow mode; hold cells 6.33%
 19_engine_signoff,2026-12-21,attn_engine,signoff,0.0,0.0,4.0,0,0,6063.1,whole sign-off run on 68dd85f: SIGNOFF OPEN (28 passed; ir open at 2.47% VDD against 1.92%)
+20_engine_drop_at_bumps,2026-12-21,attn_engine,final,-0.0,0.0,3.6,0,0,6003.1,sign-off drop at the bump array: 2.09% / 1.99% at the slices' centres; bump columns aligned 2.03% / 2.04%; with M8 every 25 um 1.46% / 1.53% against 1.92% (slices at 37.65 mW)
+21_mutants_width8,2026-12-21,attn_engine,rtl,,,,,,,engine mutants at width 8: 27 of 30 and 20 of 20 caught before and after; 3 survivors not visible at the ports
+21_mutants_width8,2026-12-21,attn_slice,rtl,,,,,,,slice mutants at width 8: 28 of 30 and 15 of 20 caught, 17 of 20 after the BIST run over full memories; 5 survivors not visible at the ports
 22_engine_growth,2026-12-21,attn_engine,final,-0.0,0.0,4.0,,0,5912.9,wire limit 50 um (a 1 kOhm piece) and 8% slew margin in the routed repair: 36757 cells (38531 at 35 um); sign-off electrical pass with worst slew 0.295 ns; register-to-register slack 33.3 ps at func SS
