@@ -9,7 +9,7 @@ attn_engine,exceptions,7
 attn_engine,hold_slack_ns,0.003547
 attn_engine,max_delays_ns,1
 attn_engine,period_ns,1
-attn_engine,power_mw,21.9373
+attn_engine,power_mw,172.24
 attn_engine,setup_slack_ns,0
 attn_engine,synth_cells,20877
 attn_engine,timed_endpoints,86007
