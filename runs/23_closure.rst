@@ -92,7 +92,79 @@ strip, from the load unit in the east column past three slices.
 The closing run
 ---------------
 
-Filled in from the closing run below.
+Commit 4d771f2 was cloned into a folder of its own, with ``build/`` linked to an empty folder,
+and ``make signoff THREADS=8 SIGNOFF_JOBS=10 SIGNOFF_ARGS=--release`` ran every step in 69
+minutes and exited 0. The layouts it built are the same, DEF for DEF, as those of the recording
+runs. Both sign-off runs are release runs, which compare the figures with ``runs/signoff.csv``.
+Their check lines, notes left out::
+
+    attn_slice                                      attn_engine
+    N/A   lock (no ../shared/lock in the clone)     N/A   lock (no ../shared/lock in the clone)
+    PASS  size         2 of 2                       PASS  size         2 of 2
+    PASS  structure    7 of 7                       PASS  structure    7 of 7
+    PASS  design      14 of 14                      PASS  design      14 of 14
+    PASS  bench       15 of 15                      PASS  bench       17 of 17
+    PASS  coverage     3 of 3                       PASS  coverage     3 of 3
+    PASS  equiv        6 of 6                       PASS  equiv        6 of 6
+    PASS  rtl          6 of 6                       PASS  rtl          6 of 6
+    PASS  gatesim     24 of 24                      PASS  gatesim     24 of 24
+    PASS  mutants      2 of 2                       PASS  mutants      2 of 2
+    PASS  crossings    6 of 6                       PASS  crossings   14 of 14
+    PASS  placement    4 of 4                       PASS  placement    4 of 4
+    PASS  macros       7 of 7                       PASS  macros      11 of 11
+    PASS  grid         7 of 7                       PASS  grid         7 of 7
+    PASS  routing      6 of 6                       PASS  routing      6 of 6
+    PASS  power        3 of 3                       PASS  power        5 of 5
+    PASS  ir           2 of 2                       PASS  ir           2 of 2
+    PASS  drc          3 of 3                       PASS  drc          3 of 3
+    PASS  lvs          7 of 7                       PASS  lvs          7 of 7
+    PASS  parasitics   3 of 3                       PASS  parasitics   3 of 3
+    PASS  corners     17 of 17                      PASS  corners     17 of 17
+    PASS  slack       72 of 72                      PASS  slack       87 of 87
+    PASS  electrical  25 of 25                      PASS  electrical  25 of 25
+    PASS  clocks      20 of 20                      PASS  clocks      44 of 44
+    PASS  sdc         38 of 38                      PASS  sdc         44 of 44
+    PASS  constrained 33 of 33                      PASS  constrained 33 of 33
+    PASS  exceptions   3 of 3                       PASS  exceptions   3 of 3
+    N/A   levels                                    PASS  levels       1 of 1
+    PASS  goals        1 of 1                       PASS  goals        3 of 3
+    PASS  record      16 of 16                      PASS  record      17 of 17
+
+    SIGNOFF PASS attn_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS attn_engine: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+The clone stands outside the workspace, so its lock check had nothing to compare; in the
+project's own checkout ``signoff lock`` and the lock check of both configurations pass.
+
+The own checks on the same build, all passed:
+
+==================================== ==================================================
+Check                                Result
+==================================== ==================================================
+floorplan, channels, memory pins     slice 52.5%, 127.44 x 254.88 um; engine 624.24 x 311.04 um
+scan chains and hops                 10 of 945 and 40 of 1,169-1,170; no hop over 25 um
+hold cells                           5.74% and 5.24% of cell area
+SLVT cells                           6.9% and 22.3%
+flat timing, every mode, SS and FF   setup -0.0 ps (latch), hold +3.6 ps at FF
+flat skew, SS                        engine 52.1 ps (100), each slice 30.5 ps (80)
+IR at 1.25 times, worse load         slice 0.418% / 0.415%; engine 2.061% / 1.565%
+scan shift, final netlists           SCAN PASS, 40 chains
+BIST through the TAP, final netlists BENCH PASS (884 s)
+==================================== ==================================================
+
+Final timing of the build, worst slack and worst slack between registers (ps):
+
+=========== =============== =============== =============== ===============
+Mode        slice SS        slice FF        engine SS       engine FF
+=========== =============== =============== =============== ===============
+func        39.2 / 39.2     192.7 / 448.0   -0.0 / 13.4     -0.0 / 390.9
+shift       3,640.8 / 9,039 3,792.7 / 9,448 604.4 / 664.7   785.1 / 846.4
+capture     39.2 / 39.2     192.7 / 448.0   -0.0 / 13.4     -0.0 / 390.9
+bist        39.2 / 39.2     192.7 / 448.0   -0.0 / 13.4     -0.0 / 390.9
+=========== =============== =============== =============== ===============
+
+The sign-off's static drop at 1.0 times, with the slices at their own run's 37.58 mW: slice
+0.14% VDD and 0.15% VSS, engine 1.46% and 1.52%, against 0.48% and 1.92%.
 
 Not checked
 -----------

@@ -24,3 +24,4 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 21_mutants_width8,2026-12-21,attn_engine,rtl,,,,,,,engine mutants at width 8: 27 of 30 and 20 of 20 caught before and after; 3 survivors not visible at the ports
 21_mutants_width8,2026-12-21,attn_slice,rtl,,,,,,,slice mutants at width 8: 28 of 30 and 15 of 20 caught, 17 of 20 after the BIST run over full memories; 5 survivors not visible at the ports
 22_engine_growth,2026-12-21,attn_engine,final,-0.0,0.0,4.0,,0,5912.9,wire limit 50 um (a 1 kOhm piece) and 8% slew margin in the routed repair: 36757 cells (38531 at 35 um); sign-off electrical pass with worst slew 0.295 ns; register-to-register slack 33.3 ps at func SS
+23_closure,2026-12-21,attn_engine,signoff,0.0,0.0,3.5,0,0,6003.1,clean-checkout make signoff of 4d771f2 with --release: SIGNOFF PASS at both levels (slice 28 passed; engine 29 passed); every own check passed; sign-off drop 1.46% / 1.52%
