@@ -163,6 +163,13 @@ capture     39.2 / 39.2     192.7 / 448.0   -0.0 / 13.4     -0.0 / 390.9
 bist        39.2 / 39.2     192.7 / 448.0   -0.0 / 13.4     -0.0 / 390.9
 =========== =============== =============== =============== ===============
 
+On the same build, one make at a time: ``make scan-shift-sim-bad`` saw the flush fail on a cut
+in chain 17 and name that chain alone; ``make bist-netlist-sim-bad`` saw the BIST run fail (46
+errors, 908 s) with the failure map 000020000, slice 2's K1, the memory given the stuck bit; and
+``make handoff check-views check-views-bad`` wrote 16 views for each level, held them to the
+netlists and to flat timing, and refused the faulty model and constraints. CI (``.ci/run`` on a
+clean clone with an empty HOME) passed in 9 minutes on commit 675794e.
+
 The sign-off's static drop at 1.0 times, with the slices at their own run's 37.58 mW: slice
 0.14% VDD and 0.15% VSS, engine 1.46% and 1.52%, against 0.48% and 1.92%.
 
