@@ -99,7 +99,7 @@ $(SLICE)/floorplan.odb: $(SLICE)/floorplan.stamp
 	$(call layout_step,attn_slice,floorplan)
 
 $(SLICE)/place.stamp: $(SLICE)/floorplan.odb $(SLICE_FLOW) flow/attn_slice/place.tcl flow/attn_slice/scan.tcl \
-                       constraints/attn_slice.sdc FORCE
+                       flow/spares.tcl constraints/attn_slice.sdc FORCE
 	$(call stamp,$(DONT_USE))
 $(SLICE)/place.odb: $(SLICE)/place.stamp
 	$(call layout_step,attn_slice,place)
@@ -157,7 +157,7 @@ $(SLICE)/chains.txt: $(SLICE)/place.odb
 	@test -s $@
 
 $(ENGINE)/place.stamp: $(ENGINE)/floorplan.odb $(SLICE_VIEWS) $(SLICE)/chains.txt $(ENGINE_FLOW) flow/attn_engine/place.tcl \
-                       flow/attn_engine/scan.tcl constraints/attn_engine.sdc FORCE
+                       flow/attn_engine/scan.tcl flow/spares.tcl constraints/attn_engine.sdc FORCE
 	$(call stamp,$(DONT_USE))
 $(ENGINE)/place.odb: $(ENGINE)/place.stamp
 	$(call layout_step,attn_engine,place)

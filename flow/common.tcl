@@ -89,12 +89,14 @@ proc read_constraints {sdc mode} {
 }
 
 # Every endpoint and input must be constrained. The report lists the offenders under a Warning
-# line for each kind; the tool's own messages may come in between.
+# line for each kind; the tool's own messages may come in between. Spare flops have no clock
+# until an ECO gives them one, so they are left out.
 proc check_constrained {} {
     with_output_to_variable report {check_setup -verbose}
     set faults {}
     foreach line [split $report "\n"] {
         set line [string trim $line]
+        if {[string match spare_g* $line]} continue
         if {$line ne "" && ![string match Warning:* $line] && ![string match {\[*\]*} $line]} {
             lappend faults $line
         }
@@ -199,12 +201,17 @@ proc report_cells {file} {
     set cell_area 0.0
     set macro_area 0.0
     set tap_area 0.0
+    set spares 0
+    set spare_area 0.0
     array set vt {L 0 R 0 SL 0}
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
         set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
         if {[$master isBlock]} {
             set macro_area [expr {$macro_area + $area}]
+        } elseif {[is_spare $inst]} {
+            incr spares
+            set spare_area [expr {$spare_area + $area}]
         } elseif {[$master getType] in {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}} {
             set tap_area [expr {$tap_area + $area}]
         } else {
@@ -219,9 +226,13 @@ proc report_cells {file} {
     puts $channel [format "cells            %8d" $cells]
     puts $channel [format "cell area        %10.1f um2" $cell_area]
     puts $channel [format "tap area         %10.1f um2" $tap_area]
+    puts $channel [format "spare cells      %8d" $spares]
+    puts $channel [format "spare area       %10.1f um2" $spare_area]
     puts $channel [format "macro area       %10.1f um2" $macro_area]
     puts $channel [format "core area        %10.1f um2" $core_area]
     puts $channel [format "utilization      %10.1f %%" [expr {100.0 * ($cell_area + $tap_area + $macro_area) / $core_area}]]
+    puts $channel [format "with spares      %10.1f %%" \
+        [expr {100.0 * ($cell_area + $spare_area + $tap_area + $macro_area) / $core_area}]]
     foreach flavour {L R SL} {
         puts $channel [format "%-4s cells       %8d %5.1f %%" ${flavour}VT $vt($flavour) [expr {100.0 * $vt($flavour) / max($cells, 1)}]]
     }
@@ -307,6 +318,11 @@ proc clock_leaves {net} {
         }
     }
     return $leaves
+}
+
+# spare cells, which the ECO flow connects and every count of the design's cells leaves out
+proc is_spare {inst} {
+    string match spare_g* [$inst getName]
 }
 
 proc is_register {inst} {

@@ -28,4 +28,10 @@ if {$routes eq "top"} {
         }
     }
 }
+# spare groups, in every picture
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_g* [$inst getName]]} {
+        gui::highlight_inst [$inst getName] 0
+    }
+}
 save_image -resolution $env(RESOLUTION) {*}$options $env(PICTURE)

@@ -1,4 +1,5 @@
-# Hold buffers, as the repair names them, must take under 10% of the level's cell area
+# Hold buffers, as the repair names them, must take under 10% of the level's cell area. Spare
+# cells are left out.
 
 source [file join [file dirname [file normalize [info script]]] .. flow common.tcl]
 set level $env(LEVEL)
@@ -14,9 +15,14 @@ if {[info exists env(CASE)] && $env(CASE) ne ""} {
 set cell_area 0.0
 set hold_area 0.0
 set hold_cells 0
+set spares 0
 foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [$master getName] in $physical_cells} continue
+    if {[is_spare $inst]} {
+        incr spares
+        continue
+    }
     set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
     set cell_area [expr {$cell_area + $area}]
     if {[string match hold* [$inst getName]]} {
@@ -26,6 +32,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 set share [expr {100.0 * $hold_area / $cell_area}]
 puts [format "%s: %d hold buffers, %.1f of %.1f um2 of cells, %.2f %%" $level $hold_cells $hold_area $cell_area $share]
+puts "$spares spare cells left out"
 if {$share >= 10.0} {
     puts "hold buffer check failed: $level is at or over 10 %"
     exit 1

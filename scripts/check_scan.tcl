@@ -23,6 +23,7 @@ set hop_limit 25.0
 set balance_limit 0.03
 set block [ord::get_db_block]
 set faults {}
+set traced {}
 proc fault {text} {
     lappend ::faults $text
 }
@@ -133,6 +134,9 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
         if {$kind eq "lockup"} {
             incr lockups
         }
+        if {$kind eq "flop"} {
+            dict set traced $name $chain
+        }
         if {$kind in {flop lockup}} {
             lappend listing [format "%d %d %s %s %s %.2f %.2f" $chain [expr {$flops + ($kind eq "flop")}] \
                 $kind $name $clock {*}$here]
@@ -181,6 +185,19 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     set longest [expr {[llength $hops] ? [tcl::mathfunc::max {*}$hops] : 0.0}]
     lappend report [format "chain %2d  %6d flops  %3d lockups  longest hop %5.1f um" $chain $flops $lockups $longest]
 }
+
+# Every scan flop of the level is on a chain, except the spare flops. Those have no clock and
+# tied inputs until an ECO takes one, so they stay out of the chains.
+set spare_flops {}
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]] || [dict exists $traced [$inst getName]]} continue
+    if {[is_spare $inst]} {
+        lappend spare_flops [$inst getName]
+    } else {
+        fault "[$inst getName] is on no chain"
+    }
+}
+lappend report [format "%d spare flops are on no chain (no clock, inputs tied low)" [llength $spare_flops]]
 
 set mean [expr {double([tcl::mathop::+ {*}$lengths]) / max([llength $lengths], 1)}]
 set longest [tcl::mathfunc::max {*}$lengths]

@@ -1,4 +1,4 @@
-# SLVT cells must be at most 35% of the level's cells
+# SLVT cells must be at most 35% of the level's cells, spare cells left out
 
 source [file join [file dirname [file normalize [info script]]] .. flow common.tcl]
 set level $env(LEVEL)
@@ -12,9 +12,14 @@ if {[info exists env(CASE)] && $env(CASE) ne ""} {
 }
 
 set counts {L 0 R 0 SL 0}
+set spares 0
 foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [$master getName] in $physical_cells} continue
+    if {[is_spare $inst]} {
+        incr spares
+        continue
+    }
     if {![regexp {_ASAP7_75t_(L|R|SL)$} [$master getName] -> flavour]} {
         error "[$inst getName] has no Vt in its cell name [$master getName]"
     }
@@ -25,6 +30,7 @@ foreach flavour {L R SL} {
     puts [format "%-4s %7d cells  %5.1f %%" ${flavour}VT [dict get $counts $flavour] \
         [expr {100.0 * [dict get $counts $flavour] / $cells}]]
 }
+puts "$spares spare cells left out"
 set share [expr {100.0 * [dict get $counts SL] / $cells}]
 if {$share > 35.0} {
     puts [format "Vt check failed: %s has %.1f %% SLVT cells" $level $share]

@@ -4,6 +4,7 @@ source [file join [file dirname [info script]] .. common.tcl]
 source $flow_dir/attn_engine/setup.tcl
 source $flow_dir/scan_swap.tcl
 source $flow_dir/scan_stitch.tcl
+source $flow_dir/spares.tcl
 
 read_libraries [list $block_dir/attn_slice.lef] [list $block_dir/attn_slice_%s.lib]
 read_db $level_dir/floorplan.odb
@@ -39,6 +40,9 @@ foreach meta [[ord::get_db_block] getInsts] {
 # scan chains in placement order
 source $flow_dir/attn_engine/scan.tcl
 
+# spare groups, placed after the chains so that their flops stay out of them
+place_spare_groups $spare_pitch
+
 estimate_parasitics -placement
 repair_design -slew_margin $slew_margin
 repair_timing -setup
@@ -57,5 +61,6 @@ check_constrained
 check_supplies
 file mkdir $level_dir/reports
 report_cells $level_dir/reports/place_cells.txt
+report_spares $level_dir/reports/spares.txt
 write_db $level_dir/place.odb
 write_def $level_dir/place.def

@@ -81,6 +81,10 @@ set hold_margin 3
 # placement
 set place_density 0.55
 
+# Spare groups on a 24 um grid, so that no register is more than about 24 um from one and an
+# ECO's new wires stay short
+set spare_pitch 24.0
+
 # scan: the chains are stitched after global placement. The latch into a slice stands 2 um from
 # its pin, and every chain keeps at least 16 clk flops of the top.
 set scan_clocks {clk ring_clk}

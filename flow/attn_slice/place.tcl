@@ -4,6 +4,7 @@ source [file join [file dirname [info script]] .. common.tcl]
 source $flow_dir/attn_slice/setup.tcl
 source $flow_dir/scan_swap.tcl
 source $flow_dir/scan_stitch.tcl
+source $flow_dir/spares.tcl
 
 read_libraries
 read_db $level_dir/floorplan.odb
@@ -26,6 +27,9 @@ source $flow_dir/attn_slice/scan.tcl
 place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical \
     -exclude left:* -exclude right:* -exclude top:*
 
+# spare groups, placed after the chains so that their flops stay out of them
+place_spare_groups $spare_pitch
+
 estimate_parasitics -placement
 repair_design
 repair_timing -setup
@@ -44,5 +48,6 @@ check_constrained
 check_supplies
 file mkdir $level_dir/reports
 report_cells $level_dir/reports/place_cells.txt
+report_spares $level_dir/reports/spares.txt
 write_db $level_dir/place.odb
 write_def $level_dir/place.def

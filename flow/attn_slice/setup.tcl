@@ -61,6 +61,10 @@ set hold_margin 10
 # placement
 set place_density 0.62
 
+# Spare groups on a 24 um grid, so that no register is more than about 24 um from one and an
+# ECO's new wires stay short
+set spare_pitch 24.0
+
 # scan: the chains are stitched after global placement, and their outputs are tied low until then.
 # The stitcher puts a latch at hops over 15 um, since repair and legalizing still move the flops,
 # and each later stage puts one where a hop has grown past 20 um.
