@@ -143,7 +143,15 @@ if {$mode eq "shift"} {
     set async_resets [get_ports {rst_n ring_rst_n tap_trst_n}]
 }
 set_input_delay -clock tck 0 [get_ports tap_trst_n]
-set_max_delay 1000 -ignore_clock_latency -from $async_resets
+if {$mode eq "flow"} {
+    # rst_n reaches the logic past its synchronizer only through the scan bypass, which exists
+    # in test mode alone: shift gives it a 10 ns cycle and capture holds it. Here the crossing
+    # bound therefore covers the synchronizer, and the bypass paths keep the ordinary clk check.
+    set_max_delay 1000 -ignore_clock_latency -from [get_ports {ring_rst_n tap_trst_n}]
+    set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n] -to [get_cells u_core_reset.release_stage*]
+} else {
+    set_max_delay 1000 -ignore_clock_latency -from $async_resets
+}
 if {$mode eq "flow"} {
     set_false_path -hold -from [get_ports tap_trst_n]
     set_false_path -hold -from [get_ports rst_n] -to [all_outputs]
