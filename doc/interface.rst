@@ -60,15 +60,39 @@ ld_kind Beat      ld_index     Effect
 1       V row     key 0..1023  value row written likewise
 2       Q row     row 0..127   query row (E4M3) written into the top's Q store
 3       dO row    row 0..127   output-gradient row (E5M2) written into the dO store
+2, 3    Q, dO     128..1023    accepted and dropped
 4       pass      ignored      starts a pass (fields below)
 5 to 7  reserved  ignored      accepted and dropped
 ======= ========= ============ ==================================================
 
-For Q and dO beats only ``ld_index[6:0]`` is used, so rows 128 and above
-alias rows 0 to 127. A K or V beat is written in one cycle, so ``ld_ready`` can stay high for a
+A K or V beat is written in one cycle, so ``ld_ready`` can stay high for a
 stream of them. A Q or dO row fills four 128-bit words, two in each of its
 store's macros, and takes two cycles: ``ld_ready`` is low in the cycle after a
 Q or dO beat is accepted.
+
+A Q or dO beat whose ``ld_index`` is 128 or more is taken like a reserved kind.
+It is accepted in a cycle with ``ld_ready`` high, nothing is written, and
+``ld_ready`` stays high in the next cycle, because no store write follows. The
+table gives the outcome where such a beat (Q 200 below) meets others. Cycle 0
+is the cycle in which the first beat is accepted, and ``ld_valid`` is held high.
+
+=============================== ======================================================
+Beats offered                   Outcome at the ports
+=============================== ======================================================
+Q 200 alone                     accepted in cycle 0, ``ld_ready`` high in cycle 1,
+                                no row changes
+Q 200, then Q 5                 Q 5 accepted in cycle 1 and written,
+                                ``ld_ready`` low in cycle 2
+Q 5, then Q 200                 ``ld_ready`` low in cycle 1, Q 200 accepted in cycle 2
+                                and dropped, row 5 holds the first beat's data
+K 7, then Q 200, then K 8       accepted in cycles 0, 1 and 2, both keys written
+Q 200, then a pass command      the command is accepted in cycle 1, and the pass
+                                reads the rows as they stood before cycle 0
+=============================== ======================================================
+
+Release 1.0 used only ``ld_index[6:0]`` of a Q or dO beat, so rows 128 and
+above wrote rows 0 to 127 and held ``ld_ready`` low for a cycle. Release 1.1
+makes this change as a metal-only ECO of the engine.
 
 The pass command uses these fields of ``ld_data``. All other bits must be zero.
 
@@ -142,7 +166,7 @@ reserved packets pass unchanged.
 ======== ======= ====== ==================================================
 Address  Name    Access Contents
 ======== ======= ====== ==================================================
-0x00     ID      RO     0x4154_0001
+0x00     ID      RO     0x4154_0002 (release 1.0 read 0x4154_0001)
 0x01     SCALE   RW     [4:0] signed score scale exponent, reset 0
 0x02     STATUS  RO     [0] pass running, [1] BIST running (each synchronized from the core)
 0x10-1F  BIAS    RW     [15:0] signed bias of head 0 to 15, LSB 2^-8, reset 0
