@@ -212,28 +212,36 @@ $(ENGINE)/final.gds: $(ENGINE)/final.def $(SLICE)/final.gds $(SLICE)/attn_slice.
 	$(GDS_MERGE) --def $< --out $@ --lefs $(TECH_LEF) $(CELL_LEFS) $(RAM_LEF) $(SLICE)/attn_slice.lef \
 	  --gds $(CELL_GDS) --blocks $(SLICE)/final.gds --black-boxes $(RAM_CELL)
 
-# the chains as traced in the final layout, held to the scan targets: the hand-off chain order
-$(BUILD)/%/scan_chains.txt: $(BUILD)/%/final.odb scripts/check_scan.tcl
-	@LEVEL=$* LEVEL_DIR=$(@D) BLOCK_DIR=$(SLICE) DB=$< CHAIN_FILE=$@.new \
-	  $(PNR) scripts/check_scan.tcl 2>&1 | $(PNR_QUIET) | tail -3
+# the chains as traced in the final layout, held to the scan targets: the hand-off chain order.
+# Arguments: level, database.
+define trace_chains
+	@LEVEL=$(1) LEVEL_DIR=$(@D) BLOCK_DIR=$(SLICE) DB=$(2) CHAIN_FILE=$@.new \
+	  $(PNR) scripts/check_scan.tcl 2>&1 | $(PNR_QUIET) | tail -4
 	@mv $@.new $@
+endef
+$(BUILD)/%/scan_chains.txt: $(BUILD)/%/final.odb scripts/check_scan.tcl
+	$(call trace_chains,$*,$<)
 
 # Routed timing in every mode at the slow and fast corners, from the extracted parasitics. The
 # last column is the worst setup slack between registers alone (flops, memories and slices), since
 # time borrowed through the scan entry latches holds WNS at zero.
+# Arguments: level, level folder.
 FINAL_CORNERS := ss ff
-$(BUILD)/%/reports/final_timing.txt: $(BUILD)/%/final.spef flow/timing.tcl flow/registers.tcl constraints/%.sdc
+define final_timing
 	@mkdir -p $(@D)
 	@for corner in $(FINAL_CORNERS); do for mode in $(MODES); do \
-	  LEVEL=$* LEVEL_DIR=$(BUILD)/$* BLOCK_DIR=$(SLICE) MODE=$$mode CORNER=$$corner STAGE=final \
-	  SDC=constraints/$*.sdc $(PNR_NARROW) -log $(@D)/final_$${mode}_$$corner.log flow/timing.tcl > /dev/null 2>&1 & \
+	  LEVEL=$(1) LEVEL_DIR=$(2) BLOCK_DIR=$(SLICE) MODE=$$mode CORNER=$$corner STAGE=final \
+	  SDC=constraints/$(1).sdc $(PNR_NARROW) -log $(@D)/final_$${mode}_$$corner.log flow/timing.tcl > /dev/null 2>&1 & \
 	done; wait; done
 	@for mode in $(MODES); do for corner in $(FINAL_CORNERS); do \
-	  test -s $(@D)/final_$${mode}_$$corner.wns || { echo "timing of $* in $$mode at $$corner failed:"; \
+	  test -s $(@D)/final_$${mode}_$$corner.wns || { echo "timing of $(2) in $$mode at $$corner failed:"; \
 	    tail -5 $(@D)/final_$${mode}_$$corner.log; exit 1; }; done; done
 	@{ printf "%-8s %-6s %9s %11s %9s %12s\n" mode corner "WNS (ps)" "TNS (ps)" "hold (ps)" "reg WNS (ps)"; \
 	   for mode in $(MODES); do for corner in $(FINAL_CORNERS); do cat $(@D)/final_$${mode}_$$corner.wns; done; done; } > $@
 	@cat $@
+endef
+$(BUILD)/%/reports/final_timing.txt: $(BUILD)/%/final.spef flow/timing.tcl flow/registers.tcl constraints/%.sdc
+	$(call final_timing,$*,$(BUILD)/$*)
 
 # placed timing in every mode, with parasitics estimated from the placement
 $(BUILD)/%/timing.stamp: $(BUILD)/%/place.odb constraints/%.sdc flow/timing.tcl flow/common.tcl \
@@ -253,7 +261,8 @@ $(BUILD)/%/reports/place_timing.txt: $(BUILD)/%/timing.stamp
 	   for mode in $(MODES); do cat $(@D)/place_$$mode.wns; done; } > $@
 	@cat $@
 
-# picture of a level: make picture LEVEL=attn_slice STAGE=final, or the placed engine by default
+# picture of a level, spare groups outlined: make picture LEVEL=attn_slice STAGE=final, or the placed
+# engine by default
 LEVEL ?= attn_engine
 STAGE ?= place
 ROUTES ?= 0
@@ -263,7 +272,9 @@ picture: $(BUILD)/$(LEVEL)/$(STAGE).def
 	ROUTES=$(ROUTES) RESOLUTION=$(RESOLUTION) \
 	BLOCK_LEFS="$(if $(filter attn_engine,$(LEVEL)),$(SLICE)/attn_slice.lef)" \
 	$(VIEWER) flow/picture.tcl > $(BUILD)/$(LEVEL)/picture.log 2>&1 || { tail -20 $(BUILD)/$(LEVEL)/picture.log; exit 1; }
-	@echo "wrote $(BUILD)/$(LEVEL)/reports/$(STAGE).png"
+	convert $(BUILD)/$(LEVEL)/reports/$(STAGE).png -draw "$$(cat $(BUILD)/$(LEVEL)/reports/$(STAGE).png.mvg)" \
+	  $(BUILD)/$(LEVEL)/reports/$(STAGE).png
+	@echo "wrote $(BUILD)/$(LEVEL)/reports/$(STAGE).png, spare groups outlined"
 
 # floorplan targets of the placed levels
 check-floorplan-slice: $(SLICE)/place.odb
@@ -431,3 +442,6 @@ doc/images/engine_routed.png: $(ENGINE)/final.def
 doc/images/slice_routed.png: $(SLICE)/final.def
 	$(MAKE) picture LEVEL=attn_slice STAGE=final ROUTES=1 RESOLUTION=0.08
 	convert $(SLICE)/reports/final.png -resize 600x -colors 64 $@
+
+# release 1.1: the patched sources and the metal-only ECO of the engine
+include eco/eco.mk

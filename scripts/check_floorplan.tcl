@@ -1,4 +1,5 @@
-# Holds a placed level and the flow's settings to the floorplan targets
+# Holds a placed level, or the database given as DB, and the flow's settings to the floorplan
+# targets
 
 source [file join [file dirname [file normalize [info script]]] .. flow common.tcl]
 set level $env(LEVEL)
@@ -10,7 +11,7 @@ if {$level eq "attn_engine"} {
     set block_lefs [list $block_dir/attn_slice.lef]
 }
 read_libraries $block_lefs $block_libs
-read_db $level_dir/place.odb
+read_db [expr {[info exists env(DB)] ? $env(DB) : "$level_dir/place.odb"}]
 
 # A test case edits the design here, to show that each check can fail.
 if {[info exists env(CASE)] && $env(CASE) ne ""} {

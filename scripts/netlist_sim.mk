@@ -3,7 +3,8 @@
 NETLIST_SIM_DIR ?= build/netlist-sim
 NETLIST_SIM_JOBS ?= $(shell nproc)
 NETLIST_SIM_CHAINS ?= build/attn_engine/scan_chains.txt
-NETLIST_SIM_NETLISTS := build/attn_slice/final.v build/attn_engine/final.v
+NETLIST_SIM_NETLISTS ?= build/attn_slice/final.v build/attn_engine/final.v
+NETLIST_SIM_BENCH ?= tb
 NETLIST_SIM_SOURCES := $(NETLIST_SIM_NETLISTS) $(wildcard scripts/scan_shift_sim/*) tb/attn_fault_pkg.sv tb/fakeram_256x128.sv
 
 # extra plusargs, for example SCAN_SHIFT_ARGS=+miscount=7 to expect chain 7 one flop longer
@@ -28,10 +29,17 @@ $(NETLIST_SIM_DIR)/chain_lengths.memh: $(NETLIST_SIM_CHAINS)
 	awk '$$1 == "chain" && $$4 == "flops" { printf "%x\n", $$3; count++ } END { exit count != 40 }' $< > $@ \
 	  || { echo "netlist-sim: $< does not give 40 chain lengths"; exit 1; }
 
-$(NETLIST_SIM_DIR)/scan/Vscan_shift_tb: $(NETLIST_SIM_SOURCES) $(NETLIST_SIM_DIR)/cells.v
+# the clock gates' models and the netlists, written again whenever the list changes
+$(NETLIST_SIM_DIR)/netlist.f: FORCE
+	@mkdir -p $(@D)
+	@{ echo scripts/scan_shift_sim/clock_gates.sv; for netlist in $(NETLIST_SIM_NETLISTS); do echo $$netlist; done; } \
+	  > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(NETLIST_SIM_DIR)/scan/Vscan_shift_tb: $(NETLIST_SIM_SOURCES) $(NETLIST_SIM_DIR)/netlist.f $(NETLIST_SIM_DIR)/cells.v
 	mkdir -p $(NETLIST_SIM_DIR)/scan
 	$(NETLIST_SIM_VERILATOR) --top-module scan_shift_tb -Mdir $(NETLIST_SIM_DIR)/scan -o Vscan_shift_tb \
-	  -f scripts/scan_shift_sim/scan_shift.f \
+	  -f scripts/scan_shift_sim/scan_shift.f -f $(NETLIST_SIM_DIR)/netlist.f \
 	  > $(NETLIST_SIM_DIR)/scan/build.log 2>&1 || { tail -n 30 $(NETLIST_SIM_DIR)/scan/build.log; exit 1; }
 
 scan-shift-sim: $(NETLIST_SIM_DIR)/scan/Vscan_shift_tb $(NETLIST_SIM_DIR)/chain_lengths.memh
@@ -46,12 +54,13 @@ scan-shift-sim: $(NETLIST_SIM_DIR)/scan/Vscan_shift_tb $(NETLIST_SIM_DIR)/chain_
 # The engine testbench with the netlists in place of the RTL runs in the
 # four-state simulator, because Verilator had not finished compiling it after
 # 25 minutes.
-$(NETLIST_SIM_DIR)/bist/files.f: scripts/scan_shift_sim/netlist.f tb/attn_tb.f $(NETLIST_SIM_DIR)/cells.v
+$(NETLIST_SIM_DIR)/bist/files.f: $(NETLIST_SIM_DIR)/netlist.f $(NETLIST_SIM_BENCH)/attn_tb.f $(NETLIST_SIM_DIR)/cells.v
 	mkdir -p $(NETLIST_SIM_DIR)/bist
-	{ echo '--timescale 1ns/1ps'; echo '-v $(NETLIST_SIM_DIR)/cells.v'; \
-	  cat scripts/scan_shift_sim/netlist.f tb/attn_tb.f; } > $@
+	{ echo '--timescale 1ns/1ps'; echo '-v $(NETLIST_SIM_DIR)/cells.v'; cat $(NETLIST_SIM_DIR)/netlist.f; \
+	  sed 's|^-Itb$$|-I$(NETLIST_SIM_BENCH)|; s|^tb/|$(NETLIST_SIM_BENCH)/|' $(NETLIST_SIM_BENCH)/attn_tb.f; } > $@
 
-bist-netlist-sim: $(NETLIST_SIM_DIR)/bist/files.f $(NETLIST_SIM_SOURCES) $(wildcard tb/*.sv tb/*.svh)
+bist-netlist-sim: $(NETLIST_SIM_DIR)/bist/files.f $(NETLIST_SIM_SOURCES) \
+                  $(wildcard $(NETLIST_SIM_BENCH)/*.sv $(NETLIST_SIM_BENCH)/*.svh)
 	@test -n '$(call FOUR_STATE_SIM,x,x,1,x)' || { echo "bist-netlist-sim: FOUR_STATE_SIM is not set"; exit 1; }
 	@start=$$(date +%s); \
 	$(call FOUR_STATE_SIM,$(NETLIST_SIM_DIR)/bist/files.f,attn_tb,1,$(NETLIST_SIM_DIR)/bist/cache) \
@@ -76,10 +85,10 @@ $(NETLIST_SIM_BAD_NETLIST): build/attn_engine/final.v $(NETLIST_SIM_CHAINS) scri
 	mkdir -p $(@D)
 	tclsh scripts/scan_shift_sim/cut_chain.tcl $(NETLIST_SIM_CHAINS) $(NETLIST_SIM_BAD_CHAIN) $< $@
 
-$(NETLIST_SIM_DIR)/bad/scan/files.f: scripts/scan_shift_sim/scan_shift.f scripts/scan_shift_sim/netlist.f
+$(NETLIST_SIM_DIR)/bad/scan/files.f: scripts/scan_shift_sim/scan_shift.f $(NETLIST_SIM_DIR)/netlist.f
 	mkdir -p $(@D)
-	{ sed 's|^build/attn_engine/final.v$$|$(NETLIST_SIM_BAD_NETLIST)|' scripts/scan_shift_sim/netlist.f; \
-	  grep -v '^-f ' scripts/scan_shift_sim/scan_shift.f; } > $@
+	{ sed 's|^build/attn_engine/final.v$$|$(NETLIST_SIM_BAD_NETLIST)|' $(NETLIST_SIM_DIR)/netlist.f; \
+	  cat scripts/scan_shift_sim/scan_shift.f; } > $@
 	grep -qx '$(NETLIST_SIM_BAD_NETLIST)' $@ || { echo "netlist-sim: no engine netlist to replace in $@"; exit 1; }
 
 $(NETLIST_SIM_DIR)/bad/scan/Vscan_shift_tb: $(NETLIST_SIM_DIR)/bad/scan/files.f $(NETLIST_SIM_BAD_NETLIST) \
@@ -101,7 +110,8 @@ scan-shift-sim-bad: $(NETLIST_SIM_DIR)/bad/scan/Vscan_shift_tb $(NETLIST_SIM_DIR
 	  || { echo "scan-shift-sim-bad: the report does not name chain $(NETLIST_SIM_BAD_CHAIN) alone"; exit 1; }; \
 	echo "scan-shift-sim-bad: the cut in chain $(NETLIST_SIM_BAD_CHAIN) was found"
 
-bist-netlist-sim-bad: $(NETLIST_SIM_DIR)/bist/files.f $(NETLIST_SIM_SOURCES) $(wildcard tb/*.sv tb/*.svh)
+bist-netlist-sim-bad: $(NETLIST_SIM_DIR)/bist/files.f $(NETLIST_SIM_SOURCES) \
+                      $(wildcard $(NETLIST_SIM_BENCH)/*.sv $(NETLIST_SIM_BENCH)/*.svh)
 	@test -n '$(call FOUR_STATE_SIM,x,x,1,x)' || { echo "bist-netlist-sim-bad: FOUR_STATE_SIM is not set"; exit 1; }
 	@mkdir -p $(NETLIST_SIM_DIR)/bad/bist
 	@log=$(NETLIST_SIM_DIR)/bad/bist/run.log; \

@@ -6,8 +6,11 @@ HANDOFF_STAGES := $(HANDOFF)/stages
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_MODES := func shift capture bist
 HANDOFF_LEVELS := attn_slice attn_engine
+# The release's engine is the base layout after its metal-only ECO.
+HANDOFF_ENGINE ?= $(HANDOFF_FROM)/eco/attn_engine
 FROM_SLICE := $(HANDOFF_FROM)/attn_slice
-FROM_ENGINE := $(HANDOFF_FROM)/attn_engine
+FROM_ENGINE := $(HANDOFF_ENGINE)
+handoff_dir = $(if $(filter attn_engine,$(1)),$(HANDOFF_ENGINE),$(HANDOFF_FROM)/$(1))
 
 .PHONY: handoff check-views check-views-bad
 
@@ -27,26 +30,26 @@ handoff_views = $(addprefix $(HANDOFF)/$(1)/,$(1).gds $(1).v $(1).lef scan_chain
 define handoff_session
 	@echo "$(3) of $(1)"
 	@mkdir -p $(HANDOFF)/$(1) $(HANDOFF_STAGES)/$(1)
-	@LEVEL=$(1) LEVEL_DIR=$(HANDOFF_FROM)/$(1) BLOCK_DIR=$(FROM_SLICE) VIEWS_DIR=$(HANDOFF)/$(1) \
+	@LEVEL=$(1) LEVEL_DIR=$(call handoff_dir,$(1)) BLOCK_DIR=$(FROM_SLICE) VIEWS_DIR=$(HANDOFF)/$(1) \
 	  BLOCK_LEFS="$(call handoff_block_lefs,$(1))" BLOCK_LIBS="$(call handoff_block_libs,$(1))" $(4) \
 	  $(PNR) -log $(HANDOFF_STAGES)/$(1)/$(3).log flow/handoff/$(2).tcl > /dev/null 2>&1 \
 	  || { tail -20 $(HANDOFF_STAGES)/$(1)/$(3).log; exit 1; }
 endef
 
 define handoff_level
-$(HANDOFF_STAGES)/$(1)/copies.stamp: $(HANDOFF_FROM)/$(1)/final.gds $(HANDOFF_FROM)/$(1)/final.v \
-                                     $(HANDOFF_FROM)/$(1)/scan_chains.txt flow/handoff/README.txt FORCE
+$(HANDOFF_STAGES)/$(1)/copies.stamp: $(call handoff_dir,$(1))/final.gds $(call handoff_dir,$(1))/final.v \
+                                     $(call handoff_dir,$(1))/scan_chains.txt flow/handoff/README.txt FORCE
 	$$(call stamp,)
 $(HANDOFF)/$(1)/$(1).gds $(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/scan_chains.txt \
 $(HANDOFF)/$(1)/README.txt &: $(HANDOFF_STAGES)/$(1)/copies.stamp
 	@mkdir -p $(HANDOFF)/$(1)
-	cp $(HANDOFF_FROM)/$(1)/final.gds $(HANDOFF)/$(1)/$(1).gds
-	cp $(HANDOFF_FROM)/$(1)/final.v $(HANDOFF)/$(1)/$(1).v
-	cp $(HANDOFF_FROM)/$(1)/scan_chains.txt $(HANDOFF)/$(1)/scan_chains.txt
+	cp $(call handoff_dir,$(1))/final.gds $(HANDOFF)/$(1)/$(1).gds
+	cp $(call handoff_dir,$(1))/final.v $(HANDOFF)/$(1)/$(1).v
+	cp $(call handoff_dir,$(1))/scan_chains.txt $(HANDOFF)/$(1)/scan_chains.txt
 	sed "s/LEVEL/$(1)/g" flow/handoff/README.txt > $(HANDOFF)/$(1)/README.txt
 
 # abstract
-$(HANDOFF_STAGES)/$(1)/abstract.stamp: $(HANDOFF_FROM)/$(1)/final.odb $(call handoff_block_views,$(1)) \
+$(HANDOFF_STAGES)/$(1)/abstract.stamp: $(call handoff_dir,$(1))/final.odb $(call handoff_block_views,$(1)) \
                                        flow/handoff/abstract.tcl flow/common.tcl flow/$(1)/setup.tcl FORCE
 	$$(call stamp,$$(CELL_LEFS))
 $(HANDOFF)/$(1)/$(1).lef: $(HANDOFF_STAGES)/$(1)/abstract.stamp
@@ -54,7 +57,7 @@ $(HANDOFF)/$(1)/$(1).lef: $(HANDOFF_STAGES)/$(1)/abstract.stamp
 
 # timing model and parasitics of each corner, each in a session of its own
 $(foreach corner,$(HANDOFF_CORNERS),
-$(HANDOFF_STAGES)/$(1)/model_$(corner).stamp: $(HANDOFF_FROM)/$(1)/final.odb $(call handoff_block_views,$(1)) \
+$(HANDOFF_STAGES)/$(1)/model_$(corner).stamp: $(call handoff_dir,$(1))/final.odb $(call handoff_block_views,$(1)) \
     flow/handoff/model.tcl flow/common.tcl flow/$(1)/setup.tcl constraints/$(1).sdc FORCE
 	$$(call stamp,$$(call corner_libs,$(call corner_upper,$(corner))))
 $(HANDOFF)/$(1)/$(1)_$(corner).lib $(HANDOFF)/$(1)/$(1)_$(corner).spef &: $(HANDOFF_STAGES)/$(1)/model_$(corner).stamp
@@ -63,7 +66,7 @@ $(HANDOFF)/$(1)/$(1)_$(corner).lib $(HANDOFF)/$(1)/$(1)_$(corner).spef &: $(HAND
 
 # constraints of each mode as the timer holds them, free of the sign-off helper
 $(foreach mode,$(HANDOFF_MODES),
-$(HANDOFF_STAGES)/$(1)/sdc_$(mode).stamp: $(HANDOFF_FROM)/$(1)/final.odb $(HANDOFF_FROM)/$(1)/final.spef \
+$(HANDOFF_STAGES)/$(1)/sdc_$(mode).stamp: $(call handoff_dir,$(1))/final.odb $(call handoff_dir,$(1))/final.spef \
     $(call handoff_block_views,$(1)) flow/handoff/sdc.tcl flow/common.tcl flow/$(1)/setup.tcl constraints/$(1).sdc FORCE
 	$$(call stamp,$$(SLOW_LIBS))
 $(HANDOFF)/$(1)/$(1)_$(mode).sdc: $(HANDOFF_STAGES)/$(1)/sdc_$(mode).stamp
@@ -126,18 +129,18 @@ $(VIEW_CHECK)/model_%.txt: $(HANDOFF)/attn_engine/attn_engine_%.lib $(HANDOFF)/a
 # level, folder of the constraints, result
 define view_sdc_check
 $(3): $(foreach mode,$(HANDOFF_MODES),$(2)/$(1)_$(mode).sdc) scripts/sdc_timing.tcl \
-    $(HANDOFF_FROM)/$(1)/final.odb $(HANDOFF_FROM)/$(1)/final.spef $(HANDOFF_FROM)/$(1)/reports/final_timing.txt \
+    $(call handoff_dir,$(1))/final.odb $(call handoff_dir,$(1))/final.spef $(call handoff_dir,$(1))/reports/final_timing.txt \
     $(call handoff_block_views,$(1))
 	@mkdir -p $$(@D)
 	@for mode in $(HANDOFF_MODES); do \
-	  MODE=$$$$mode CORNER=ss LEVEL_DIR=$(HANDOFF_FROM)/$(1) SDC=$(2)/$(1)_$$$$mode.sdc \
+	  MODE=$$$$mode CORNER=ss LEVEL_DIR=$(call handoff_dir,$(1)) SDC=$(2)/$(1)_$$$$mode.sdc \
 	  BLOCK_LEFS="$(call handoff_block_lefs,$(1))" BLOCK_LIBS="$(call handoff_block_libs,$(1))" \
 	  TIMING_OUT=$$(@D)/$(1)_sdc_$$$$mode.wns $$(PNR) -log $$(@D)/$(1)_sdc_$$$$mode.log \
 	  scripts/sdc_timing.tcl > /dev/null 2>&1 || rm -f $$(@D)/$(1)_sdc_$$$$mode.wns; done
 	@{ printf "%-8s %-6s %9s %11s %9s  %s\n" mode corner "WNS (ps)" "TNS (ps)" "hold (ps)" "flow's own"; \
 	  for mode in $(HANDOFF_MODES); do \
 	    test -s $$(@D)/$(1)_sdc_$$$$mode.wns || { echo "$$$$mode did not run: $$$$(grep -m1 Error $$(@D)/$(1)_sdc_$$$$mode.log)"; continue; }; \
-	    paste -d' ' $$(@D)/$(1)_sdc_$$$$mode.wns $(HANDOFF_FROM)/$(1)/reports/final_$$$${mode}_ss.wns \
+	    paste -d' ' $$(@D)/$(1)_sdc_$$$$mode.wns $(call handoff_dir,$(1))/reports/final_$$$${mode}_ss.wns \
 	    | awk '{ same = $$$$1 == $$$$6 && $$$$2 == $$$$7; for (i = 3; i <= 5; i++) same = same && ($$$$i - $$$$(i + 5)) ^ 2 < 0.01; \
 	             printf "%-8s %-6s %9.1f %11.1f %9.1f  %s\n", $$$$1, $$$$2, $$$$3, $$$$4, $$$$5, same ? "same" : "differs" }'; \
 	  done; } > $$@.new

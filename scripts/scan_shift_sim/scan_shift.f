@@ -1,4 +1,3 @@
 tb/attn_fault_pkg.sv
 tb/fakeram_256x128.sv
--f scripts/scan_shift_sim/netlist.f
 scripts/scan_shift_sim/scan_shift_tb.sv

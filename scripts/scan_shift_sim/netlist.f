@@ -1,3 +1,0 @@
-scripts/scan_shift_sim/clock_gates.sv
-build/attn_slice/final.v
-build/attn_engine/final.v
