@@ -83,7 +83,7 @@ proc add_spare_group {index x y} {
         for {set n 0} {$n < $count} {incr n} {
             set inst [odb::dbInst_create $block $master ${prefix}_${kind}$n]
             foreach mterm [$master getMTerms] {
-                if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT"} {
+                if {[$mterm getSigType] in {SIGNAL CLOCK} && [$mterm getIoType] eq "INPUT"} {
                     connect_pin $inst [$mterm getName] $net
                 }
             }

@@ -48,11 +48,6 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "DLLx1 lockup latches where a scan chain jumps between groups of flops, enters or leaves a slice, or changes clock"
 
-[[allow]]
-what = "undriven"
-names = ["spare_g*_flop*.CLK"]
-reason = "spare flops, whose clock pins stay on their group's tie-low cell until an ECO takes one"
-
 # Memory power. The kit's memory is a stand-in whose Liberty charges 2.69 mW of internal power in
 # every clock cycle, active or not, so each memory counts 2.82 mW in the workload. The
 # specification takes 3 mW for each memory while it is active, and here each memory's enable

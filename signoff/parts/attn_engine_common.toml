@@ -38,11 +38,6 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "DLLx1 lockup latches where a scan chain jumps between groups of flops, enters or leaves a slice, or changes clock"
 
-[[allow]]
-what = "undriven"
-names = ["spare_g*_flop*.CLK"]
-reason = "spare flops, whose clock pins stay on their group's tie-low cell until an ECO takes one"
-
 # clock-domain crossings
 [[crossing]]
 scheme = "synchroniser"
