@@ -253,14 +253,6 @@ def main():
     ready_next = netlist.get(data("u_load_unit.ready")) ^ (MASK if ready_sense else 0)
     hold = stored("u_bist_ctrl.hold_loads")
     hold_sense = sense(hold, 0, ready_next, "hold_loads")
-    # The kind and index bits are taken where the input register reads them, past the hold
-    # buffers that the port paths were given, so that the new paths meet hold as the old ones do.
-    for name, register, bit in (("kind1", "beat_kind[1]", "ld_kind[1]"), ("kind2", "beat_kind[2]", "ld_kind[2]"),
-                                ("index7", "beat_index[7]", "ld_index[7]"), ("index8", "beat_index[8]", "ld_index[8]"),
-                                ("index9", "beat_index[9]", "ld_index[9]")):
-        net = data("u_load_unit." + register)
-        out[name] = net
-        out[name + "_sense"] = sense(netlist.get(net), port(bit), MASK, register)
     out.update({
         "accept": accept_net,
         "ready_d": data("u_load_unit.ready"), "ready_sense": ready_sense,

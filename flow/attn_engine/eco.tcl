@@ -127,6 +127,42 @@ proc spare_gate {group kind inputs name} {
     return $output
 }
 
+# The net that the base's own logic reads for an input port: the output of the port's input
+# buffer, past any hold buffer ahead of it. The input register's branch carries more hold
+# delay than a decode needs, and taken there the new gates missed setup by 90 ps.
+proc port_input_net {name} {
+    set net [[$::block findBTerm $name] getNet]
+    for {set step 0} {$step < 6} {incr step} {
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend loads [$iterm getInst]
+            }
+        }
+        if {[llength $loads] != 1 || ![regexp {^(BUF|HB)} [[[lindex $loads 0] getMaster] getName]]} {
+            error "$name reaches no single input buffer"
+        }
+        set buffer [lindex $loads 0]
+        set net [[$buffer findITerm Y] getNet]
+        if {[string match input* [$buffer getName]]} {
+            return $net
+        }
+    }
+    error "$name reaches no input buffer within six cells"
+}
+
+# A net taken back through the hold buffers that drive it, for a side input whose own path is
+# long: pass_pending's next state reached the new gates 7.5 ps late through its hold buffer.
+proc before_hold_buffers {net} {
+    while {1} {
+        set driver [net_driver $net]
+        if {$driver eq "" || ![string match hold* [$driver getName]]} {
+            return $net
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+}
+
 # a flop's D pin moved onto a new net
 proc feed_flop {flop net} {
     move_pin [[find_inst $flop] findITerm D] $net
@@ -134,8 +170,7 @@ proc feed_flop {flop net} {
 
 # The load unit's edits assume the senses found in this base; another base needs them derived
 # again.
-foreach key {ready_sense valid_sense pending_sense hold_sense kind1_sense kind2_sense \
-             index7_sense index8_sense index9_sense} {
+foreach key {ready_sense valid_sense pending_sense hold_sense} {
     if {$eco_net($key) != 0} {
         error "the base stores $key inverted, which these edits do not cover"
     }
@@ -149,27 +184,33 @@ global_route -start_incremental
 #   beat_valid next = beat_valid next & !drop
 #   ready next      = ready next | (accept & !hold_loads & !pass_pending next & drop)
 # pass_pending's D pin gives its next state, reset included; with a beat accepted, reset is low.
+set index7 [port_input_net {ld_index[7]}]
+set index8 [port_input_net {ld_index[8]}]
+set index9 [port_input_net {ld_index[9]}]
+set kind1 [port_input_net {ld_kind[1]}]
+set kind2 [port_input_net {ld_kind[2]}]
 set ready_flop [find_inst $eco_net(ready_flop)]
 lassign [$ready_flop getLocation] x y
 set group [nearest_group $x $y {nor2 3 nand2 3 inv 1 oa21 1 ao21 1}]
-set upper [spare_gate $group nor2 [list A [find_net $eco_net(index8)] B [find_net $eco_net(index9)]] row_upper_zero]
-set low7 [spare_gate $group inv [list A [find_net $eco_net(index7)]] row_bit7_zero]
+set upper [spare_gate $group nor2 [list A $index8 B $index9] row_upper_zero]
+set low7 [spare_gate $group inv [list A $index7] row_bit7_zero]
 set high [spare_gate $group nand2 [list A $upper B $low7] row_high]
-set kind_high [spare_gate $group nand2 [list A [find_net $eco_net(kind1)] B $high] row_kind_high_n]
-set drop [spare_gate $group nor2 [list A $kind_high B [find_net $eco_net(kind2)]] row_drop]
+set kind_high [spare_gate $group nand2 [list A $kind1 B $high] row_kind_high_n]
+set drop [spare_gate $group nor2 [list A $kind_high B $kind2] row_drop]
 set valid_next [spare_gate $group oa21 \
-    [list A1 $kind_high A2 [find_net $eco_net(kind2)] B [find_net $eco_net(valid_d)]] beat_valid_next]
+    [list A1 $kind_high A2 $kind2 B [find_net $eco_net(valid_d)]] beat_valid_next]
 set free_accept [spare_gate $group nand2 \
     [list A [find_net $eco_net(accept)] B [find_net $eco_net(hold_qn)]] accept_free_n]
-set ready_keep [spare_gate $group nor2 [list A $free_accept B [find_net $eco_net(pending_d)]] ready_keep]
+set pending_next [before_hold_buffers [find_net $eco_net(pending_d)]]
+set ready_keep [spare_gate $group nor2 [list A $free_accept B $pending_next] ready_keep]
 set ready_next [spare_gate $group ao21 \
     [list A1 $ready_keep A2 $drop B [find_net $eco_net(ready_d)]] ready_next]
 feed_flop $eco_net(valid_flop) $valid_next
 feed_flop $eco_net(ready_flop) $ready_next
 
-# Ring node. A served read or write of address 0 sets bit 0 of the response to the ID's, so the
-# new ID 0x4154_0002 flips bits 0 and 1 wherever that request is served. The exclusive OR holds
-# whichever sense the flops store.
+# Ring node. A request served at address 0 answers with the ID, whose bits 0 and 1 change from
+# 1 and 0 to 0 and 1, so both response bits are flipped wherever such a request is served. The
+# exclusive OR holds whichever sense the flops store.
 if {![info exists eco_net(served_id)]} {
     error "the base has no net for a served request to address 0"
 }
