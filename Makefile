@@ -229,6 +229,7 @@ $(BUILD)/%/scan_chains.txt: $(BUILD)/%/final.odb scripts/check_scan.tcl
 FINAL_CORNERS := ss ff
 define final_timing
 	@mkdir -p $(@D)
+	@rm -f $(@D)/final_*.wns
 	@for corner in $(FINAL_CORNERS); do for mode in $(MODES); do \
 	  LEVEL=$(1) LEVEL_DIR=$(2) BLOCK_DIR=$(SLICE) MODE=$$mode CORNER=$$corner STAGE=final \
 	  SDC=constraints/$(1).sdc $(PNR_NARROW) -log $(@D)/final_$${mode}_$$corner.log flow/timing.tcl > /dev/null 2>&1 & \
@@ -250,6 +251,7 @@ $(BUILD)/%/timing.stamp: $(BUILD)/%/place.odb constraints/%.sdc flow/timing.tcl 
 
 $(BUILD)/%/reports/place_timing.txt: $(BUILD)/%/timing.stamp
 	@mkdir -p $(@D)
+	@rm -f $(@D)/place_*.wns
 	@for mode in $(MODES); do \
 	  LEVEL=$* LEVEL_DIR=$(BUILD)/$* BLOCK_DIR=$(SLICE) MODE=$$mode SDC=constraints/$*.sdc \
 	  $(PNR_NARROW) -log $(@D)/place_$$mode.log flow/timing.tcl > /dev/null 2>&1 & \
@@ -359,14 +361,19 @@ check-cells-bad: $(SLICE)/final.odb
 	  grep "check failed" $(SLICE)/check_$${check%%:*}_bad.log; done
 	@echo "the bad slices were refused"
 
-# flat timing of the engine with both levels' netlists and parasitics, every mode, SS and FF
-FLAT_RUN = ENGINE_DIR=$(ENGINE) SLICE_DIR=$(SLICE) $(PNR_NARROW)
-FLAT_INPUTS := $(ENGINE)/final.spef $(ENGINE)/final.v $(SLICE)/final.spef $(SLICE)/final.v \
-               constraints/attn_engine.sdc flow/common.tcl scripts/flat_design.tcl
-$(ENGINE)/reports/flat_timing.txt: $(FLAT_INPUTS) scripts/flat_timing.tcl
+# flat timing of the engine with both levels' netlists and parasitics, every mode, SS and FF.
+# Argument of each: the engine's folder.
+flat_run = ENGINE_DIR=$(1) SLICE_DIR=$(SLICE) $(PNR_NARROW)
+flat_inputs = $(1)/final.spef $(1)/final.v $(SLICE)/final.spef $(SLICE)/final.v \
+              constraints/attn_engine.sdc flow/common.tcl scripts/flat_design.tcl
+FLAT_RUN = $(call flat_run,$(ENGINE))
+FLAT_INPUTS := $(call flat_inputs,$(ENGINE))
+
+define flat_timing
 	@mkdir -p $(@D)
+	@rm -f $(@D)/flat_*.wns $(@D)/flat_*.failed
 	@for corner in $(FINAL_CORNERS); do for mode in $(MODES); do \
-	  MODE=$$mode CORNER=$$corner $(FLAT_RUN) -log $(@D)/flat_$${mode}_$$corner.log scripts/flat_timing.tcl \
+	  MODE=$$mode CORNER=$$corner $(call flat_run,$(1)) -log $(@D)/flat_$${mode}_$$corner.log scripts/flat_timing.tcl \
 	    > /dev/null 2>&1 & done; wait; done
 	@{ printf "%-8s %-6s %9s %11s %9s\n" mode corner "WNS (ps)" "TNS (ps)" "hold (ps)"; \
 	   for mode in $(MODES); do for corner in $(FINAL_CORNERS); do \
@@ -375,12 +382,20 @@ $(ENGINE)/reports/flat_timing.txt: $(FLAT_INPUTS) scripts/flat_timing.tcl
 	@! grep -q "did not run" $@.new && ! ls $(@D)/flat_*.failed > /dev/null 2>&1 \
 	  || { rm $@.new; echo "flat timing failed"; exit 1; }
 	@mv $@.new $@
+endef
 
-$(ENGINE)/reports/flat_skew.txt: $(FLAT_INPUTS) scripts/check_skew.tcl
+define flat_skew
 	@for corner in $(FINAL_CORNERS); do \
-	  CORNER=$$corner $(FLAT_RUN) scripts/check_skew.tcl 2>&1 | $(PNR_QUIET) || exit 1; done > $@.new
+	  CORNER=$$corner $(call flat_run,$(1)) scripts/check_skew.tcl 2>&1 | $(PNR_QUIET) || exit 1; done > $@.new
 	@mv $@.new $@
 	@cat $@
+endef
+
+$(ENGINE)/reports/flat_timing.txt: $(FLAT_INPUTS) scripts/flat_timing.tcl
+	$(call flat_timing,$(ENGINE))
+
+$(ENGINE)/reports/flat_skew.txt: $(FLAT_INPUTS) scripts/check_skew.tcl
+	$(call flat_skew,$(ENGINE))
 
 flat-timing: $(ENGINE)/reports/flat_timing.txt $(ENGINE)/reports/flat_skew.txt
 

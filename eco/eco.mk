@@ -98,8 +98,11 @@ ECO_SIM_ARGS = NETLIST_SIM_DIR=$(ECO_NETLIST_SIM) NETLIST_SIM_CHAINS=$(ECO_ENGIN
 .PHONY: eco-checks eco-timing eco-flat-timing eco-cells eco-scan eco-floorplan eco-ir eco-scan-shift-sim \
         eco-bist-netlist-sim
 eco-timing: $(ECO_ENGINE)/reports/final_timing.txt
-eco-flat-timing: $(ECO_ENGINE)/final.spef $(ECO_ENGINE)/final.v
-	@$(MAKE) --no-print-directory flat-timing ENGINE=$(ECO_ENGINE)
+$(ECO_ENGINE)/reports/flat_timing.txt: $(call flat_inputs,$(ECO_ENGINE)) scripts/flat_timing.tcl
+	$(call flat_timing,$(ECO_ENGINE))
+$(ECO_ENGINE)/reports/flat_skew.txt: $(call flat_inputs,$(ECO_ENGINE)) scripts/check_skew.tcl
+	$(call flat_skew,$(ECO_ENGINE))
+eco-flat-timing: $(ECO_ENGINE)/reports/flat_timing.txt $(ECO_ENGINE)/reports/flat_skew.txt
 eco-cells: $(ECO_ENGINE)/final.odb
 	@for check in hold_buffers vt; do \
 	  LEVEL=attn_engine LEVEL_DIR=$(ECO_ENGINE) BLOCK_DIR=$(SLICE) DB=$< \
@@ -109,7 +112,7 @@ eco-floorplan: $(ECO_ENGINE)/final.odb
 	@LEVEL=attn_engine LEVEL_DIR=$(ECO_ENGINE) BLOCK_DIR=$(SLICE) DB=$< $(PNR) scripts/check_floorplan.tcl 2>&1 \
 	  | $(PNR_QUIET)
 eco-ir: $(ECO_ENGINE)/final.odb $(ECO_ENGINE)/final.spef
-	@$(MAKE) --no-print-directory ir-engine ENGINE=$(ECO_ENGINE)
+	@$(MAKE) --no-print-directory ir-engine IR_ENGINE_DIR=$(ECO_ENGINE)
 eco-scan-shift-sim: $(ECO_ENGINE)/scan_chains.txt $(ECO_ENGINE)/final.v
 	@$(MAKE) --no-print-directory scan-shift-sim $(ECO_SIM_ARGS)
 eco-bist-netlist-sim: $(ECO_ENGINE)/final.v $(ECO_SRC)/patched

@@ -96,7 +96,7 @@ proc check_constrained {} {
     set faults {}
     foreach line [split $report "\n"] {
         set line [string trim $line]
-        if {[string match spare_g* $line]} continue
+        if {[string match {*spare_g*_flop*} $line]} continue
         if {$line ne "" && ![string match Warning:* $line] && ![string match {\[*\]*} $line]} {
             lappend faults $line
         }

@@ -45,10 +45,11 @@ if {abs($aspect - 2.0) > 0.02} {
     fault [format "outline is %.2f:1, not 2:1" $aspect]
 }
 
-# utilization
+# utilization, without the fill of a routed database
 set used 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[$master getName] in $fill_cells} continue
     set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
 set utilization [expr {100.0 * $used / ($core_width * $core_height)}]

@@ -44,17 +44,19 @@ ir-slice: $(IR_ACTIVITY) $(IR_SCRIPTS)
 	@LEVEL=attn_slice LEVEL_DIR=$(SLICE) IR_REPORTS=$(SLICE)/reports IR_DB=$(IR_DB) IR_SPEF=$(IR_SPEF) \
 	  $(IR_RUN) -log $(SLICE)/reports/ir.log scripts/ir_check.tcl 2>&1 | $(PNR_QUIET) | grep -v "^\[INFO"
 
-# engine: the routed top with the slices as blocks, fed from the bumps; needs the slice's run
-ir-engine: IR_DB ?= $(ENGINE)/final.odb
-ir-engine: IR_SPEF ?= $(ENGINE)/final.spef
+# engine: the routed top with the slices as blocks, fed from the bumps; needs the slice's run. IR_ENGINE_DIR
+# names another routed engine, such as the ECO's.
+ir-engine: IR_ENGINE_DIR ?= $(ENGINE)
+ir-engine: IR_DB ?= $(IR_ENGINE_DIR)/final.odb
+ir-engine: IR_SPEF ?= $(IR_ENGINE_DIR)/final.spef
 ir-engine: IR_SLICE_LEF ?= $(SLICE)/attn_slice.lef
 ir-engine: IR_SLICE_LIB ?= $(SLICE)/attn_slice_%s.lib
 ir-engine: IR_SLICE_POWER ?= $(SLICE)/reports/ir_slice_power.txt
 ir-engine: $(IR_ACTIVITY) $(IR_SCRIPTS)
-	@mkdir -p $(ENGINE)/reports
-	@LEVEL=attn_engine LEVEL_DIR=$(ENGINE) BLOCK_DIR=$(SLICE) IR_REPORTS=$(ENGINE)/reports IR_DB=$(IR_DB) \
+	@mkdir -p $(IR_ENGINE_DIR)/reports
+	@LEVEL=attn_engine LEVEL_DIR=$(IR_ENGINE_DIR) BLOCK_DIR=$(SLICE) IR_REPORTS=$(IR_ENGINE_DIR)/reports IR_DB=$(IR_DB) \
 	  IR_SPEF=$(IR_SPEF) IR_SLICE_LEF=$(IR_SLICE_LEF) IR_SLICE_LIB=$(IR_SLICE_LIB) IR_SLICE_POWER=$(IR_SLICE_POWER) \
-	  IR_BUMPS=$(BUMP_SOURCES) $(IR_RUN) -log $(ENGINE)/reports/ir.log scripts/ir_check.tcl 2>&1 \
+	  IR_BUMPS=$(BUMP_SOURCES) $(IR_RUN) -log $(IR_ENGINE_DIR)/reports/ir.log scripts/ir_check.tcl 2>&1 \
 	  | $(PNR_QUIET) | grep -v "^\[INFO"
 
 # The engine at the sign-off's own load: every instance at the power of the sign-off's power
