@@ -104,6 +104,7 @@ class Netlist:
         self.by_name = {}
         self.functions = {}
         self.free = set()
+        self.driver_name = {}
         for name in inputs:
             self.value[name] = self.random.getrandbits(WIDTH)
         for master, name, pins in instances:
@@ -122,6 +123,7 @@ class Netlist:
                         if function not in self.functions:
                             self.functions[function] = compile_function(function)
                         self.driver[net] = (self.functions[function], cell["inputs"], pins)
+                        self.driver_name[net] = name
             if cell is None:
                 # slices and memories: their outputs are free
                 for pin, net in pins.items():
@@ -170,6 +172,9 @@ class Netlist:
         self.value[net] = value
         for driven in self.driver:
             self.value.pop(driven, None)
+
+    def driver_instance(self, net):
+        return self.driver_name.get(net, "")
 
     def pin_net(self, instance, pin):
         if instance not in self.by_name:
@@ -253,6 +258,33 @@ def main():
     ready_next = netlist.get(data("u_load_unit.ready")) ^ (MASK if ready_sense else 0)
     hold = stored("u_bist_ctrl.hold_loads")
     hold_sense = sense(hold, 0, ready_next, "hold_loads")
+
+    # ready's next state comes from a NOR2 of pass_pending's next state without its reset (b)
+    # and a term (a) that holds reset, hold_loads and an accepted Q or dO beat. The ECO clears
+    # a wherever a beat at row 128 or above is accepted with hold_loads low; that this gives
+    # the new next state is checked here on every sample.
+    gate_net = data("u_load_unit.ready")
+    while netlist.driver_instance(gate_net).startswith("hold"):
+        gate_net = netlist.driver[gate_net][2]["A"]
+    gate = netlist.driver_instance(gate_net)
+    master, pins = netlist.by_name[gate]
+    if not master.startswith("NOR2") or ready_sense or hold_sense:
+        sys.exit("derive: ready's next state does not come from a NOR2 here (%s)" % master)
+    index = [port("ld_index[%d]" % bit) for bit in range(7, 10)]
+    high = index[0] | index[1] | index[2]
+    hold_low = ~hold & MASK
+    dropped = accept & hold_low & query_kind & high & MASK
+    found = None
+    for pin, other in (("A", "B"), ("B", "A")):
+        a = netlist.get(pins[pin])
+        b = netlist.get(pins[other])
+        expected = ready_next | (accept & hold_low & ~b & query_kind & high)
+        if ~(a & ~dropped | b) & MASK == expected & MASK and a & accept & query_kind == accept & query_kind:
+            found = pin
+    if found is None:
+        sys.exit("derive: neither input of %s gives the new next state of ready when cleared" % gate)
+    out["ready_gate"] = gate
+    out["ready_gate_pin"] = found
     out.update({
         "accept": accept_net,
         "ready_d": data("u_load_unit.ready"), "ready_sense": ready_sense,

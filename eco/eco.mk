@@ -95,7 +95,7 @@ ECO_SIM_ARGS = NETLIST_SIM_DIR=$(ECO_NETLIST_SIM) NETLIST_SIM_CHAINS=$(ECO_ENGIN
   NETLIST_SIM_NETLISTS="$(SLICE)/final.v $(ECO_ENGINE)/final.v" \
   NETLIST_SIM_BENCH=$(ECO_SRC)/tb
 
-.PHONY: eco-checks eco-timing eco-flat-timing eco-cells eco-scan eco-floorplan eco-ir eco-scan-shift-sim \
+.PHONY: eco-endpoints eco-checks eco-timing eco-flat-timing eco-cells eco-scan eco-floorplan eco-ir eco-scan-shift-sim \
         eco-bist-netlist-sim
 eco-timing: $(ECO_ENGINE)/reports/final_timing.txt
 $(ECO_ENGINE)/reports/flat_timing.txt: $(call flat_inputs,$(ECO_ENGINE)) scripts/flat_timing.tcl
@@ -123,3 +123,15 @@ ECO_CHECKS := eco-timing eco-flat-timing eco-cells eco-scan eco-floorplan eco-ir
 eco-checks:
 	@failed=""; for check in $(ECO_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
 	if [ -n "$$failed" ]; then echo "ECO checks that failed:$$failed"; exit 1; fi
+
+# slack at the registers that the ECO feeds, on the base and on the ECO, at SS and FF
+$(ECO_ENGINE)/reports/eco_endpoints.txt: $(ENGINE)/final.spef $(ECO_ENGINE)/final.spef eco/endpoints.tcl
+	@mkdir -p $(@D)
+	@for layout in base:$(ENGINE) eco:$(ECO_ENGINE); do for corner in ss ff; do \
+	  LEVEL_DIR=$${layout#*:} BLOCK_DIR=$(SLICE) CORNER=$$corner REPORT=$(@D)/endpoints_$${layout%%:*}_$$corner.txt \
+	  $(PNR_NARROW) -log $(@D)/endpoints.log eco/endpoints.tcl > /dev/null 2>&1 || { tail -5 $(@D)/endpoints.log; exit 1; }; \
+	done; done
+	@{ echo "base"; cat $(@D)/endpoints_base_ss.txt $(@D)/endpoints_base_ff.txt; \
+	   echo "ECO"; cat $(@D)/endpoints_eco_ss.txt $(@D)/endpoints_eco_ff.txt; } > $@
+	@cat $@
+eco-endpoints: $(ECO_ENGINE)/reports/eco_endpoints.txt

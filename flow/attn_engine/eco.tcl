@@ -151,18 +151,6 @@ proc port_input_net {name} {
     error "$name reaches no input buffer within six cells"
 }
 
-# A net taken back through the hold buffers that drive it, for a side input whose own path is
-# long: pass_pending's next state reached the new gates 7.5 ps late through its hold buffer.
-proc before_hold_buffers {net} {
-    while {1} {
-        set driver [net_driver $net]
-        if {$driver eq "" || ![string match hold* [$driver getName]]} {
-            return $net
-        }
-        set net [[$driver findITerm A] getNet]
-    }
-}
-
 # a flop's D pin moved onto a new net
 proc feed_flop {flop net} {
     move_pin [[find_inst $flop] findITerm D] $net
@@ -182,31 +170,36 @@ global_route -start_incremental
 #   high  = index[7] | index[8] | index[9]
 #   drop  = kind[1] & !kind[2] & high
 #   beat_valid next = beat_valid next & !drop
-#   ready next      = ready next | (accept & !hold_loads & !pass_pending next & drop)
-# pass_pending's D pin gives its next state, reset included; with a beat accepted, reset is low.
+# ready's next state is a NOR2 of pass_pending's next state and a term that reset, hold_loads
+# and an accepted Q or dO beat each set. That term is cleared for a dropped beat with hold_loads
+# low (eco/derive.py checks that this gives the new next state):
+#   term' = term & (!(accept & !hold_loads & !kind[2]) | !(kind[1] & high))
+# Gating the term, not ready's D pin, leaves the slowest path, from ld_kind[2] through the pass
+# command's decode into pass_pending's next state, as the base has it (taken at the D pin, the
+# new gates met setup by 0.4 ps). The index bits arrive late from weak input buffers, so they
+# pass four gates only.
 set index7 [port_input_net {ld_index[7]}]
 set index8 [port_input_net {ld_index[8]}]
 set index9 [port_input_net {ld_index[9]}]
 set kind1 [port_input_net {ld_kind[1]}]
 set kind2 [port_input_net {ld_kind[2]}]
-set ready_flop [find_inst $eco_net(ready_flop)]
-lassign [$ready_flop getLocation] x y
-set group [nearest_group $x $y {nor2 3 nand2 3 inv 1 oa21 1 ao21 1}]
+set ready_gate [find_inst $eco_net(ready_gate)]
+lassign [$ready_gate getLocation] x y
+set group [nearest_group $x $y {nor2 2 nand2 3 inv 2 oa21 1 oa22 1}]
 set upper [spare_gate $group nor2 [list A $index8 B $index9] row_upper_zero]
 set low7 [spare_gate $group inv [list A $index7] row_bit7_zero]
 set high [spare_gate $group nand2 [list A $upper B $low7] row_high]
 set kind_high [spare_gate $group nand2 [list A $kind1 B $high] row_kind_high_n]
-set drop [spare_gate $group nor2 [list A $kind_high B $kind2] row_drop]
-set valid_next [spare_gate $group oa21 \
-    [list A1 $kind_high A2 $kind2 B [find_net $eco_net(valid_d)]] beat_valid_next]
+set valid_old [find_net $eco_net(valid_d)]
+set valid_next [spare_gate $group oa22 [list A1 $kind_high A2 $kind2 B1 $valid_old B2 $valid_old] beat_valid_next]
+feed_flop $eco_net(valid_flop) $valid_next
 set free_accept [spare_gate $group nand2 \
     [list A [find_net $eco_net(accept)] B [find_net $eco_net(hold_qn)]] accept_free_n]
-set pending_next [before_hold_buffers [find_net $eco_net(pending_d)]]
-set ready_keep [spare_gate $group nor2 [list A $free_accept B $pending_next] ready_keep]
-set ready_next [spare_gate $group ao21 \
-    [list A1 $ready_keep A2 $drop B [find_net $eco_net(ready_d)]] ready_next]
-feed_flop $eco_net(valid_flop) $valid_next
-feed_flop $eco_net(ready_flop) $ready_next
+set taken [spare_gate $group nor2 [list A $free_accept B $kind2] query_accept]
+set not_taken [spare_gate $group inv [list A $taken] query_accept_n]
+set term_pin [$ready_gate findITerm $eco_net(ready_gate_pin)]
+set term [spare_gate $group oa21 [list A1 $not_taken A2 $kind_high B [$term_pin getNet]] ready_term]
+move_pin $term_pin $term
 
 # Ring node. A request served at address 0 answers with the ID, whose bits 0 and 1 change from
 # 1 and 0 to 0 and 1, so both response bits are flipped wherever such a request is served. The
