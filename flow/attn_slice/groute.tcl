@@ -23,6 +23,26 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+
+# A buffer at each data port that still meets logic directly. Most inputs got a hold buffer, but
+# five row-bus inputs once reached their flops bare, which the sign-off refuses. A buffer at every
+# port from placement on moved the slice's tree by 15 ps and the engine's flat timing with it.
+foreach port [[ord::get_db_block] getBTerms] {
+    set net [$port getNet]
+    if {$net eq "NULL" || [$port getSigType] ne "SIGNAL" || [$port getName] eq "clk"} continue
+    set bare 0
+    foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {![regexp {^(BUF|HB)} [$master getName]]} {
+            set bare 1
+        }
+    }
+    if {$bare} {
+        insert_buffer -buffer_cell $port_buffer_cell -net [$net getName] -buffer_name port_buffer \
+            -net_name port_buffer_net
+        puts "buffered [$port getName]"
+    }
+}
 detailed_placement
 scan_guard_hops $scan_hop_guard
 detailed_placement

@@ -20,10 +20,6 @@ place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical \
 scan_enable_tree scan_en $scan_enable_leaf $scan_enable_branch $scan_enable_leaf_cell $scan_enable_branch_cell
 global_connect
 
-# A buffer at every port that switches, so that no port meets logic directly: with the spare
-# groups, five row-bus inputs reached their flops with no hold buffer between.
-buffer_ports -inputs -outputs
-
 global_placement -timing_driven -density $place_density
 
 # scan chains in placement order; their pins then follow the chain ends

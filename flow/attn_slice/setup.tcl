@@ -79,3 +79,4 @@ set scan_enable_branch 12
 set scan_enable_leaf_cell BUFx4_ASAP7_75t_R
 set scan_enable_branch_cell BUFx8_ASAP7_75t_R
 set scan_output_cell BUFx2_ASAP7_75t_R
+set port_buffer_cell BUFx2_ASAP7_75t_R
