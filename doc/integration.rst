@@ -26,6 +26,11 @@ final-engine``), with the tools and the thread count (``THREADS``) that
 ``build/`` is committed, and ``manifest.txt`` names the commit that built a
 set of views.
 
+The engine's views are those of the release's engine, which is the base
+layout after its metal-only ECO (``build/eco/attn_engine``, see the section on
+spare cells below). The slice's views come from its base layout, which the
+ECO leaves as it is.
+
 ``make check-views`` holds each level's LEF and Liberty ports to its netlist,
 compares the engine's models with flat timing of the routed engine at eleven
 ports, and times each level from its written constraints alone.
@@ -435,3 +440,24 @@ sign-off's drop therefore count the memories well above the specification's
 model, while the project's check counts, in its BIST case, all 36 at the full 3 mW. The
 chip's memory must be timed again at SS and FF with its real views, and the
 engine's setup and hold through the memories checked with them.
+
+Spare cells and ECOs
+--------------------
+
+Both levels carry groups of spare cells for fixes in metal alone: inverters,
+buffers, NAND2, NOR2, AND-OR and OR-AND gates, an XOR2 and two scan flops in a
+group, with every input on the group's tie-low cell and every output open
+(``doc/spec.rst`` gives the mix and the spacing). The spare flops are on no
+scan chain, and their clock pins are tied low like their other inputs, so the
+chip's test and timing see them as unclocked cells with constant inputs.
+
+An ECO of the engine starts from the base's final database. The frozen RTL and
+scripts rebuild that base, the change stands as patches in ``eco/``, and the
+ECO is a script (``flow/attn_engine/eco.tcl``) that connects spare gates and
+routes the changed nets again. Its own sign-off configuration
+(``signoff/attn_engine_eco.toml``) holds the result to the base: no cell
+added, removed, moved or resized, and the fill in place. Release 1.1 is such
+an ECO: Q and dO rows at 128 and above are dropped, and the ID register reads
+0x4154_0002 (``doc/interface.rst``). It uses 11 spare gates and changes no
+port, pin or outline.
+

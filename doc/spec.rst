@@ -323,7 +323,8 @@ Test
 ----
 
 Every flop on clk and ring_clk is a scan flop (SDFH, which inverts), except the
-reset synchronizers and the TAP. The 40 chains are balanced: chain i passes
+reset synchronizers and the TAP. The spare flops are scan flops too, but stand
+on no chain and have no clock until an ECO takes one. The 40 chains are balanced: chain i passes
 through slice i div 10, as that slice's chain i mod 10, and through a share of
 the top's flops. Each chain enters its slice from its scan_in port through a
 lockup latch that the RTL holds (scan_lockup_in), so the slices' scan inputs
@@ -409,6 +410,62 @@ signals up to M7. Its grid has M1 and M2 rails and M5 and M6 straps over its
 own cells, M7 straps every 5.4 um over everything, which meet the slices' M6
 pins, and M8 and M9 straps at the bump pitch, with bumps 50 um apart for each
 rail on M9.
+
+Spare cells
+-----------
+
+A late logic fix must go into the layout in metal alone, so both levels carry
+groups of spare cells from their first placement on. A group builds the usual
+fixes: a few gates of inversion, decoding and merging, a 2:1 mux and a pair of
+flops. The kit has no mux cell, so the AO22 with one of the inverters serves.
+
+========= ===================== ===== ============================================
+Kind      Cell                  Count Typical use
+========= ===================== ===== ============================================
+inv       INVx2_ASAP7_75t_R     3     polarity, mux select
+buf       BUFx2_ASAP7_75t_R     2     a new branch, or delay for hold
+nand2     NAND2x1_ASAP7_75t_R   3     decoding
+nor2      NOR2x1_ASAP7_75t_R    3     decoding
+ao21      AO21x1_ASAP7_75t_R    1     setting a term
+ao22      AO22x1_ASAP7_75t_R    1     2:1 mux, with an inverter
+oa21      OA21x2_ASAP7_75t_R    1     clearing a term
+oa22      OA22x2_ASAP7_75t_R    1     gating two conditions
+xor2      XOR2x1_ASAP7_75t_R    1     flipping a bit, compare
+flop      SDFHx1_ASAP7_75t_R    2     a new state bit or pipeline stage
+tie       TIELOx1_ASAP7_75t_R   1     holds every input of the group low
+========= ===================== ===== ============================================
+
+The groups stand on a square grid. The basis is distance: an ECO's new wire
+should not run much farther than a group pitch, so that it adds a few ps and
+stays well under the engine's 50 um wire limit. The pitch is 24 um. A grid
+point that falls on a macro moves to the nearest rows within half a pitch, and
+a point with no register within one pitch gets no group, so the count follows
+the logic's spread rather than the die. The farthest register then lies 24 to
+29 um (Manhattan) from a group, and the area share is a result, which stays
+under 3% of each level's own cell area.
+
+=========== ====== ===== ========== ================== ==================
+Level       Groups Cells Area (um²) Share of cell area Farthest register
+=========== ====== ===== ========== ================== ==================
+attn_slice  42     798   94.9       1.6%               28.2 um
+attn_engine 65     1,235 146.9      2.5%               23.9 um
+=========== ====== ===== ========== ================== ==================
+
+The share is taken of the level's final cell area without the spares (6,101
+and 5,850 um²), and the distance is measured from each register to the
+nearest group's tie cell, at placement (``reports/spares.txt`` of each level).
+
+The engine's share is the higher because its logic is spread thinly over the
+south strip and the east column. The groups are placed after the scan chains
+are stitched, so their flops stay off the chains, and they are kept from
+repair and resizing. The flops are not fixed, since the clock tree builder
+stops at a fixed flop, and their clock pins stay on the tie cell until an ECO
+takes one. Every count of the design's cells, area, utilization, hold cells or
+SLVT share in the reports leaves the spare cells out and gives them apart.
+
+Release 1.1 used them for the first time. Its change (the dropped Q and dO
+rows at 128 and above, and the new ID) was made as a metal-only ECO of the
+engine with 12 spare gates from three groups, which the run records describe.
 
 Power and clock budgets
 -----------------------

@@ -177,7 +177,8 @@ global_route -start_incremental
 # Gating the term, not ready's D pin, leaves the slowest path, from ld_kind[2] through the pass
 # command's decode into pass_pending's next state, as the base has it (taken at the D pin, the
 # new gates met setup by 0.4 ps). The index bits arrive late from weak input buffers, so they
-# pass four gates only.
+# pass four gates only. ld_kind[2] reaches beat_valid through one gate from a fast input
+# buffer, which missed hold by 12 ps at FF, so it passes the group's two buffers first.
 set index7 [port_input_net {ld_index[7]}]
 set index8 [port_input_net {ld_index[8]}]
 set index9 [port_input_net {ld_index[9]}]
@@ -185,13 +186,15 @@ set kind1 [port_input_net {ld_kind[1]}]
 set kind2 [port_input_net {ld_kind[2]}]
 set ready_gate [find_inst $eco_net(ready_gate)]
 lassign [$ready_gate getLocation] x y
-set group [nearest_group $x $y {nor2 2 nand2 3 inv 2 oa21 1 oa22 1}]
+set group [nearest_group $x $y {nor2 2 nand2 3 inv 2 buf 2 oa21 1 oa22 1}]
 set upper [spare_gate $group nor2 [list A $index8 B $index9] row_upper_zero]
 set low7 [spare_gate $group inv [list A $index7] row_bit7_zero]
 set high [spare_gate $group nand2 [list A $upper B $low7] row_high]
 set kind_high [spare_gate $group nand2 [list A $kind1 B $high] row_kind_high_n]
 set valid_old [find_net $eco_net(valid_d)]
-set valid_next [spare_gate $group oa22 [list A1 $kind_high A2 $kind2 B1 $valid_old B2 $valid_old] beat_valid_next]
+set kind2_late [spare_gate $group buf [list A $kind2] kind2_delay0]
+set kind2_late [spare_gate $group buf [list A $kind2_late] kind2_delay1]
+set valid_next [spare_gate $group oa22 [list A1 $kind_high A2 $kind2_late B1 $valid_old B2 $valid_old] beat_valid_next]
 feed_flop $eco_net(valid_flop) $valid_next
 set free_accept [spare_gate $group nand2 \
     [list A [find_net $eco_net(accept)] B [find_net $eco_net(hold_qn)]] accept_free_n]
