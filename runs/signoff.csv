@@ -16,15 +16,15 @@ attn_engine,timed_endpoints,86007
 attn_engine,wire_length_um,710635
 attn_slice,bench_bwd_row_cycles,4096
 attn_slice,bench_fwd_row_cycles,2048
-attn_slice,cell_area_um2,6082.98
+attn_slice,cell_area_um2,6261.69
 attn_slice,core_area_um2,32481.9
 attn_slice,die_area_um2,33312.4
 attn_slice,excepted_endpoints,0
 attn_slice,exceptions,2
-attn_slice,hold_slack_ns,0.011602
+attn_slice,hold_slack_ns,0.012647
 attn_slice,period_ns,1
-attn_slice,power_mw,37.5757
-attn_slice,setup_slack_ns,0.044199
+attn_slice,power_mw,37.6656
+attn_slice,setup_slack_ns,0.036108
 attn_slice,synth_cells,27665
 attn_slice,timed_endpoints,80472
-attn_slice,wire_length_um,346053
+attn_slice,wire_length_um,345333
