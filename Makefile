@@ -412,8 +412,9 @@ flat-timing-bad: $(FLAT_INPUTS)
 # Sign-off of both levels and the ECO from the sources: every level built to GDS and the ECO
 # made on the engine's base, the sign-off command's whole run on the slice, the engine and the
 # ECO, and the project's own checks of the targets that the command does not measure, on the
-# base and on the ECO's database. Each step runs even after an earlier one failed, and the
-# target fails if any did.
+# base and on the ECO's database. The engine's and the ECO's runs, which both need the slice's,
+# go side by side. Each step runs even after an earlier one failed, and the target fails if any
+# did.
 SIGNOFF_OWN := check-floorplan check-scan-final-slice check-scan-final-engine check-cells-slice \
                check-cells-engine flat-timing ir-slice ir-engine scan-shift-sim bist-netlist-sim
 .PHONY: signoff signoff-slice signoff-engine signoff-engine-eco check-scan-final-slice check-scan-final-engine \
@@ -439,8 +440,10 @@ check-cells-slice:
 check-cells-engine:
 	$(MAKE) check-cells LEVEL=attn_engine
 signoff: final-slice final-engine eco-engine eco-sources
-	@failed=""; for step in signoff-slice signoff-engine signoff-engine-eco $(SIGNOFF_OWN) eco-checks; do \
-	  $(MAKE) $$step || failed="$$failed $$step"; done; \
+	@failed=""; \
+	$(MAKE) signoff-slice || failed="$$failed signoff-slice"; \
+	$(MAKE) -k -j 2 --output-sync=target signoff-engine signoff-engine-eco || failed="$$failed signoff-engine(-eco)"; \
+	for step in $(SIGNOFF_OWN) eco-checks; do $(MAKE) $$step || failed="$$failed $$step"; done; \
 	if [ -n "$$failed" ]; then echo "sign-off steps that failed:$$failed"; exit 1; fi
 
 # continuous integration: the slice through global placement, every mode constrained

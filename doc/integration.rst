@@ -458,6 +458,6 @@ routes the changed nets again. Its own sign-off configuration
 (``signoff/attn_engine_eco.toml``) holds the result to the base: no cell
 added, removed, moved or resized, and the fill in place. Release 1.1 is such
 an ECO: Q and dO rows at 128 and above are dropped, and the ID register reads
-0x4154_0002 (``doc/interface.rst``). It uses 11 spare gates and changes no
+0x4154_0002 (``doc/interface.rst``). It uses 13 spare gates and changes no
 port, pin or outline.
 

@@ -440,19 +440,19 @@ should not run much farther than a group pitch, so that it adds a few ps and
 stays well under the engine's 50 um wire limit. The pitch is 24 um. A grid
 point that falls on a macro moves to the nearest rows within half a pitch, and
 a point with no register within one pitch gets no group, so the count follows
-the logic's spread rather than the die. The farthest register then lies 24 to
-29 um (Manhattan) from a group, and the area share is a result, which stays
+the logic's spread rather than the die. The farthest register then lies about
+25 um (Manhattan) from a group, and the area share is a result, which stays
 under 3% of each level's own cell area.
 
 =========== ====== ===== ========== ================== ==================
 Level       Groups Cells Area (um²) Share of cell area Farthest register
 =========== ====== ===== ========== ================== ==================
-attn_slice  42     798   94.9       1.6%               28.2 um
-attn_engine 65     1,235 146.9      2.5%               23.9 um
+attn_slice  41     779   92.7       1.5%               24.9 um
+attn_engine 65     1,235 146.9      2.5%               23.8 um
 =========== ====== ===== ========== ================== ==================
 
-The share is taken of the level's final cell area without the spares (6,101
-and 5,850 um²), and the distance is measured from each register to the
+The share is taken of the level's final cell area without the spares (6,169
+and 5,958 um²), and the distance is measured from each register to the
 nearest group's tie cell, at placement (``reports/spares.txt`` of each level).
 
 The engine's share is the higher because its logic is spread thinly over the
@@ -465,7 +465,7 @@ SLVT share in the reports leaves the spare cells out and gives them apart.
 
 Release 1.1 used them for the first time. Its change (the dropped Q and dO
 rows at 128 and above, and the new ID) was made as a metal-only ECO of the
-engine with 12 spare gates from three groups, which the run records describe.
+engine with 13 spare gates from three groups, which the run records describe.
 
 Power and clock budgets
 -----------------------
