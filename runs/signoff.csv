@@ -1,19 +1,34 @@
 name,figure,value
 attn_engine,bench_bwd_row_cycles,4096
 attn_engine,bench_fwd_row_cycles,2048
-attn_engine,cell_area_um2,6003.07
+attn_engine,cell_area_um2,6104.62
 attn_engine,core_area_um2,194164
 attn_engine,die_area_um2,196188
 attn_engine,excepted_endpoints,726
 attn_engine,exceptions,7
-attn_engine,hold_slack_ns,0.003547
+attn_engine,hold_slack_ns,0.002693
 attn_engine,max_delays_ns,1
 attn_engine,period_ns,1
-attn_engine,power_mw,172.24
+attn_engine,power_mw,172.1
 attn_engine,setup_slack_ns,0
-attn_engine,synth_cells,20877
-attn_engine,timed_endpoints,86007
-attn_engine,wire_length_um,710635
+attn_engine,synth_cells,20890
+attn_engine,timed_endpoints,86031
+attn_engine,wire_length_um,713129
+attn_engine-eco,bench_bwd_row_cycles,4096
+attn_engine-eco,bench_fwd_row_cycles,2048
+attn_engine-eco,cell_area_um2,6104.62
+attn_engine-eco,core_area_um2,194164
+attn_engine-eco,die_area_um2,196188
+attn_engine-eco,excepted_endpoints,726
+attn_engine-eco,exceptions,7
+attn_engine-eco,hold_slack_ns,0.00269
+attn_engine-eco,max_delays_ns,1
+attn_engine-eco,period_ns,1
+attn_engine-eco,power_mw,172.101
+attn_engine-eco,setup_slack_ns,0
+attn_engine-eco,synth_cells,20842
+attn_engine-eco,timed_endpoints,86031
+attn_engine-eco,wire_length_um,713464
 attn_slice,bench_bwd_row_cycles,4096
 attn_slice,bench_fwd_row_cycles,2048
 attn_slice,cell_area_um2,6261.69
