@@ -25,3 +25,7 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 21_mutants_width8,2026-12-21,attn_slice,rtl,,,,,,,slice mutants at width 8: 28 of 30 and 15 of 20 caught, 17 of 20 after the BIST run over full memories; 5 survivors not visible at the ports
 22_engine_growth,2026-12-21,attn_engine,final,-0.0,0.0,4.0,,0,5912.9,wire limit 50 um (a 1 kOhm piece) and 8% slew margin in the routed repair: 36757 cells (38531 at 35 um); sign-off electrical pass with worst slew 0.295 ns; register-to-register slack 33.3 ps at func SS
 23_closure,2026-12-21,attn_engine,signoff,0.0,0.0,3.5,0,0,6003.1,clean-checkout make signoff of 4d771f2 with --release: SIGNOFF PASS at both levels (slice 28 passed; engine 29 passed); every own check passed; sign-off drop 1.46% / 1.52%
+24_spare_cells,2026-12-22,attn_engine,groute,-59.1,-210.7,3.0,,,,first build with spare groups: rst_n's crossing bound on the scan-bypass paths stopped global routing; the layout's constraints bound only the synchronizer since
+24_spare_cells,2026-12-22,attn_slice,signoff,32.5,0.0,11.8,0,0,6169.0,41 spare groups (779 cells) and 316 ports buffered after hold repair: SIGNOFF PASS with 28 checks; sign-off drop 0.138% / 0.129%
+24_spare_cells,2026-12-22,attn_engine,signoff,0.0,0.0,3.5,0,0,5957.7,65 spare groups (1235 cells): SIGNOFF PASS with 29 checks; flat timing passes (hold 16.2 / 3.5 ps) after the slice's port buffers moved to global routing; sign-off drop 1.46% / 1.53%
+25_eco,2026-12-22,attn_engine,eco,0.0,0.0,3.5,0,0,5957.7,metal-only ECO with 13 spare gates and 28 nets routed again: SIGNOFF PASS attn_engine-eco with 31 checks; frozen holds 0 cells added removed resized or moved; ready and beat_valid keep 43.7 and 78.2 ps setup and 36.7 and 6.5 ps hold
