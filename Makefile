@@ -409,15 +409,13 @@ flat-timing-bad: $(FLAT_INPUTS)
 	@grep "u_slice3\|skew check failed" $(ENGINE)/skew_bad.log
 	@echo "the bad cases were refused"
 
-# Sign-off of both levels and the ECO from the sources: every level built to GDS and the ECO
-# made on the engine's base, the sign-off command's whole run on the slice, the engine and the
-# ECO, and the project's own checks of the targets that the command does not measure, on the
-# base and on the ECO's database. The engine's and the ECO's runs, which both need the slice's,
-# go side by side. Each step runs even after an earlier one failed, and the target fails if any
-# did.
+# Sign-off of both levels from the sources: every level built to GDS, the sign-off command's
+# whole run on the slice and then the engine, and the project's own checks of the targets that
+# the command does not measure. Each step runs even after an earlier one failed, and the target
+# fails if any did.
 SIGNOFF_OWN := check-floorplan check-scan-final-slice check-scan-final-engine check-cells-slice \
                check-cells-engine flat-timing ir-slice ir-engine scan-shift-sim bist-netlist-sim
-.PHONY: signoff signoff-slice signoff-engine signoff-engine-eco check-scan-final-slice check-scan-final-engine \
+.PHONY: signoff signoff-slice signoff-engine check-scan-final-slice check-scan-final-engine \
         check-cells-slice check-cells-engine
 SIGNOFF_JOBS ?= 6
 SIGNOFF_ARGS ?=
@@ -431,19 +429,15 @@ signoff-engine: final-engine
 	@cmp -s $(ENGINE)/bumps/attn_engine.bumps.toml $(BUMP_SOURCES) \
 	  || { echo "$(BUMP_SOURCES) differs from the built grid's bumps: run make bump-sources"; exit 1; }
 	signoff run signoff/attn_engine.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
-signoff-engine-eco: eco-engine eco-sources
-	signoff run signoff/attn_engine_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 check-scan-final-slice: $(SLICE)/scan_chains.txt
 check-scan-final-engine: $(ENGINE)/scan_chains.txt
 check-cells-slice:
 	$(MAKE) check-cells LEVEL=attn_slice
 check-cells-engine:
 	$(MAKE) check-cells LEVEL=attn_engine
-signoff: final-slice final-engine eco-engine eco-sources
+signoff: final-slice final-engine
 	@failed=""; \
-	$(MAKE) signoff-slice || failed="$$failed signoff-slice"; \
-	$(MAKE) -k -j 2 --output-sync=target signoff-engine signoff-engine-eco || failed="$$failed signoff-engine(-eco)"; \
-	for step in $(SIGNOFF_OWN) eco-checks; do $(MAKE) $$step || failed="$$failed $$step"; done; \
+	for step in signoff-slice signoff-engine $(SIGNOFF_OWN); do $(MAKE) $$step || failed="$$failed $$step"; done; \
 	if [ -n "$$failed" ]; then echo "sign-off steps that failed:$$failed"; exit 1; fi
 
 # continuous integration: the slice through global placement, every mode constrained
@@ -463,6 +457,3 @@ doc/images/engine_routed.png: $(ENGINE)/final.def
 doc/images/slice_routed.png: $(SLICE)/final.def
 	$(MAKE) picture LEVEL=attn_slice STAGE=final ROUTES=1 RESOLUTION=0.08
 	convert $(SLICE)/reports/final.png -resize 600x -colors 64 $@
-
-# release 1.1: the patched sources and the metal-only ECO of the engine
-include eco/eco.mk

@@ -6,9 +6,9 @@ CI_SIGNOFF = $(BUILD)/signoff-ci
 EARLY_SIGNOFF = $(BUILD)/signoff-early
 MUTANT_JOBS ?= 8
 
-CI_STEPS := tools-present model-test ci-function ci-eco-function ci-flow equivalence-slice early-slice early-engine
+CI_STEPS := tools-present model-test ci-function ci-flow equivalence-slice early-slice early-engine
 
-.PHONY: ci ci-function ci-eco-function early-slice early-engine
+.PHONY: ci ci-function early-slice early-engine
 
 ci:
 	@for step in $(CI_STEPS); do \
@@ -33,12 +33,6 @@ endef
 ci-function:
 	$(call signoff_partial,signoff/attn_engine.toml,--only lock$(comma)design$(comma)bench$(comma)mutants$(comma)coverage -j $(MUTANT_JOBS),$(CI_SIGNOFF)/engine-function)
 	$(call signoff_partial,signoff/attn_slice.toml,--only lock$(comma)design,$(CI_SIGNOFF)/slice-function)
-
-# the ECO's patched sources: every run of the patched bench, then the sign-off's design and bench
-# checks on the ECO's configuration
-ci-eco-function: eco-sources
-	@$(MAKE) --no-print-directory eco-bench
-	$(call signoff_partial,signoff/attn_engine_eco.toml,--only lock$(comma)design$(comma)bench,$(CI_SIGNOFF)/eco-function)
 
 # constraints and taps of each level before routing: the placed slice, the synthesized engine
 early-slice: place-slice-db

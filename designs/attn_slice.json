@@ -81,9 +81,9 @@
       "+test=ring",
       "+test=golden",
       "+test=width",
+      "+test=rows",
       "+test=random +seed=1",
-      "+test=random +seed=2",
-      "+test=random +seed=3"
+      "+test=random +seed=2"
     ],
     "timescale": "1ns/1ps"
   },

@@ -22,7 +22,7 @@ module cfg_regs
   input  logic        bist_running
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h4154_0001;
+  localparam logic [31:0] ID_VALUE = 32'h4154_0002;
   localparam logic [7:0] ADDRESS_ID = 8'h00;
   localparam logic [7:0] ADDRESS_SCALE = 8'h01;
   localparam logic [7:0] ADDRESS_STATUS = 8'h02;

@@ -45,7 +45,7 @@ ir-slice: $(IR_ACTIVITY) $(IR_SCRIPTS)
 	  $(IR_RUN) -log $(SLICE)/reports/ir.log scripts/ir_check.tcl 2>&1 | $(PNR_QUIET) | grep -v "^\[INFO"
 
 # engine: the routed top with the slices as blocks, fed from the bumps; needs the slice's run. IR_ENGINE_DIR
-# names another routed engine, such as the ECO's.
+# names another routed engine.
 ir-engine: IR_ENGINE_DIR ?= $(ENGINE)
 ir-engine: IR_DB ?= $(IR_ENGINE_DIR)/final.odb
 ir-engine: IR_SPEF ?= $(IR_ENGINE_DIR)/final.spef

@@ -123,10 +123,24 @@ class attn_bench;
     end
   endtask
 
-  task load_rows(int first, int count, int low = 2, int high = 8);
+  // Sometimes follows row r with a beat of the same kind at row r + 128m,
+  // which must be dropped. Release 1.0 wrote it over row r.
+  task send_stray(logic [2:0] kind, int r, int low, int high, int percent);
+    if ($urandom_range(99) < percent) begin
+      load.send(kind, 10'(r + 128 * int'($urandom_range(7, 1))), random_row(kind == 3'd3, low, high));
+    end
+  endtask
+
+  task load_rows(int first, int count, int low = 2, int high = 8, int stray_percent = 0);
     for (int r = first; r < first + count; r++) begin
       load.send(3'd2, 10'(r), random_row(1'b0, low, high));
+      if (stray_percent > 0) begin
+        send_stray(3'd2, r, low, high, stray_percent);
+      end
       load.send(3'd3, 10'(r), random_row(1'b1, 8, 22));
+      if (stray_percent > 0) begin
+        send_stray(3'd3, r, 8, 22, stray_percent);
+      end
     end
   endtask
 

@@ -9,9 +9,11 @@ class attn_load_driver;
   int gap_percent;
 
   logic [2:0] last_kind;
+  logic [9:0] last_index;
   bit last_pass_valid;
   longint last_accept_cycle = -10;
   longint accepted_beats;
+  longint dropped_rows;
 
   typedef struct {
     logic [2:0] kind;
@@ -41,8 +43,12 @@ class attn_load_driver;
   function void taken(logic [2:0] kind, logic [9:0] index, logic [511:0] data);
     port.ld_valid = 1'b0;
     last_kind = kind;
+    last_index = index;
     last_accept_cycle = cycle;
     accepted_beats++;
+    if ((kind == 3'd2 || kind == 3'd3) && index >= 128) begin
+      dropped_rows++;
+    end
     history.push_back('{kind, index, cycle});
     if (history.size() > 64) begin
       void'(history.pop_front());
@@ -96,8 +102,16 @@ class attn_load_driver;
         case (history[i].kind)
           3'd0: key_known[history[i].index] = 1'b0;
           3'd1: value_known[history[i].index] = 1'b0;
-          3'd2: query_known[history[i].index[6:0]] = 1'b0;
-          3'd3: gradient_known[history[i].index[6:0]] = 1'b0;
+          3'd2: begin
+            if (history[i].index < 128) begin
+              query_known[history[i].index[6:0]] = 1'b0;
+            end
+          end
+          3'd3: begin
+            if (history[i].index < 128) begin
+              gradient_known[history[i].index[6:0]] = 1'b0;
+            end
+          end
           default: begin
           end
         endcase
@@ -129,8 +143,13 @@ class attn_load_driver;
         if (pins.ld_ready !== 1'b0 && pins.ld_ready !== 1'b1) begin
           error($sformatf("ld_ready is %b", pins.ld_ready));
         end
-        if (cycle == last_accept_cycle && (last_kind == 3'd2 || last_kind == 3'd3) && pins.ld_ready !== 1'b0) begin
+        if (cycle == last_accept_cycle && (last_kind == 3'd2 || last_kind == 3'd3) && last_index < 128 && pins.ld_ready !== 1'b0) begin
           error("ld_ready high in the cycle after a Q or dO beat");
+        end
+        // A row of 128 or more is dropped with no store write behind it. No
+        // run sends one while a BIST request could be pending.
+        if (cycle == last_accept_cycle && (last_kind == 3'd2 || last_kind == 3'd3) && last_index >= 128 && pins.ld_ready !== 1'b1) begin
+          error($sformatf("ld_ready low in the cycle after a dropped beat of kind %0d, row %0d", last_kind, last_index));
         end
         if (cycle == last_accept_cycle && last_kind == 3'd4 && last_pass_valid && pins.ld_ready !== 1'b0) begin
           error("ld_ready high in the cycle after a pass command");

@@ -3,7 +3,7 @@ class attn_ring_host;
 
   localparam int LATENCY = 2;
   localparam int FIRST_TAKEN_EDGE = 3;
-  localparam logic [31:0] ID_VALUE = 32'h4154_0001;
+  localparam logic [31:0] ID_VALUE = 32'h4154_0002;
   localparam realtime RING_PERIOD = 4.0;
 
   typedef struct {

@@ -195,6 +195,7 @@ module attn_tb;
       "golden": bench.run_golden();
       "random": bench.run_random();
       "width": bench.run_width();
+      "rows": bench.run_rows();
       default: error($sformatf("no test named %s", test_name));
     endcase
 

@@ -14,7 +14,7 @@ BENCH_SOURCES := $(BENCH_RTL) $(wildcard rtl/*.svh) tb/attn_tb.f $(wildcard tb/*
 # The clock gate is a kit cell, so its model comes from the platform.
 BENCH_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
-BENCH_RUNS := workload keys credits resets bist special ring golden random-1 random-2 random-3 width
+BENCH_RUNS := workload keys credits resets bist special ring golden random-1 random-2 random-3 width rows
 
 # run name to plusargs: random-2 gives +test=random +seed=2
 bench_test = $(word 1,$(subst -, ,$(1)))

@@ -6,8 +6,7 @@ HANDOFF_STAGES := $(HANDOFF)/stages
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_MODES := func shift capture bist
 HANDOFF_LEVELS := attn_slice attn_engine
-# The release's engine is the base layout after its metal-only ECO.
-HANDOFF_ENGINE ?= $(HANDOFF_FROM)/eco/attn_engine
+HANDOFF_ENGINE ?= $(HANDOFF_FROM)/attn_engine
 FROM_SLICE := $(HANDOFF_FROM)/attn_slice
 FROM_ENGINE := $(HANDOFF_ENGINE)
 handoff_dir = $(if $(filter attn_engine,$(1)),$(HANDOFF_ENGINE),$(HANDOFF_FROM)/$(1))
