@@ -453,6 +453,7 @@ module attn_engine
   ) u_reduce (
     .clk(clk),
     .rst(rst),
+    .scan_mode(scan_mode),
     .pass_start(pass_start),
     .partial_valid(ps_valid),
     .partial_sum(ps_sum),
@@ -467,6 +468,7 @@ module attn_engine
   ) u_grad_pack (
     .clk(clk),
     .rst(rst),
+    .scan_mode(scan_mode),
     .pass_start(pass_start),
     .last_slot(last_slot),
     .gradient_valid(sg_valid),

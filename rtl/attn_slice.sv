@@ -66,7 +66,7 @@ module attn_slice
     load_q <= rb_load;
     store_q <= rb_store;
     addr_q <= rb_addr;
-    data_q <= rb_data;
+    data_q[GROUP_BITS-1:0] <= rb_data[GROUP_BITS-1:0];
     slot_q <= rb_slot;
     key_valid_q <= rb_key_valid;
     row_end_q <= rb_row_end;
@@ -79,6 +79,21 @@ module attn_slice
     bist_addr_q <= bist_addr;
     bist_background_q <= bist_background;
     bist_clear_q <= bist_clear;
+  end
+
+  // The row above the query group goes only to the K and V stores, which take
+  // it with a load, so those bits are clocked only for a load.
+  logic load_clk;
+
+  cg_cell u_load_gate (
+    .clk         (clk),
+    .enable      (rb_load),
+    .test_enable (scan_mode),
+    .gated_clk   (load_clk)
+  );
+
+  always_ff @(posedge load_clk) begin
+    data_q[ELEMENTS*8-1:GROUP_BITS] <= rb_data[ELEMENTS*8-1:GROUP_BITS];
   end
 
   // slot sequencing

@@ -7,6 +7,7 @@
 module bist_collar (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_mode,
   input  logic         func_enable,
   input  logic         func_write,
   input  logic [7:0]   func_address,
@@ -88,7 +89,8 @@ module bist_collar (
 
   // read data register
   // It loads only in the cycle after a read, because the model drives X on
-  // its output after every cycle without one.
+  // its output after every cycle without one. Reads are rare, so the register
+  // has a clock gate of its own in place of a hold mux.
   always_ff @(posedge clk) begin
     if (rst) begin
       read_pending <= 1'b0;
@@ -97,10 +99,17 @@ module bist_collar (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (read_pending) begin
-      func_read_data <= ram_read_data;
-    end
+  logic read_clk;
+
+  cg_cell u_read_gate (
+    .clk         (clk),
+    .enable      (read_pending),
+    .test_enable (scan_mode),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    func_read_data <= ram_read_data;
   end
 
   // compare pipeline

@@ -10,6 +10,7 @@ module grad_pack
 ) (
   input  logic clk,
   input  logic rst,
+  input  logic scan_mode,
   input  logic pass_start,
   input  logic [7:0] last_slot,
 
@@ -73,16 +74,25 @@ module grad_pack
 
   // Slot 4b+k fills lanes 4k to 4k+3. The first slot of a beat also clears
   // the other lanes, which leaves zeros where a short last beat has no slot.
+  // A lane is written in one slot of four and cleared in another, so each
+  // has a clock gate.
   logic [15:0] lane [16];
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < 16; i++) begin
-      if (aligned_valid) begin
-        if (slot[1:0] == 2'(i / SLICES)) begin
-          lane[i] <= aligned_data[16*(i % SLICES) +: 16];
-        end else if (slot[1:0] == 2'd0) begin
-          lane[i] <= '0;
-        end
+  for (genvar i = 0; i < 16; i++) begin : g_lane
+    logic lane_clk;
+
+    cg_cell u_gate (
+      .clk(clk),
+      .enable(aligned_valid && (slot[1:0] == 2'(i / SLICES) || slot[1:0] == 2'd0)),
+      .test_enable(scan_mode),
+      .gated_clk(lane_clk)
+    );
+
+    always_ff @(posedge lane_clk) begin
+      if (slot[1:0] == 2'(i / SLICES)) begin
+        lane[i] <= aligned_data[16*(i % SLICES) +: 16];
+      end else begin
+        lane[i] <= '0;
       end
     end
   end

@@ -139,6 +139,7 @@ module kv_store
   bist_collar u_key0 (
     .clk             (clk),
     .rst             (rst),
+    .scan_mode       (scan_mode),
     .func_enable     (key_enable[0]),
     .func_write      (key_write),
     .func_address    (key_macro_address),
@@ -156,6 +157,7 @@ module kv_store
   bist_collar u_key1 (
     .clk             (clk),
     .rst             (rst),
+    .scan_mode       (scan_mode),
     .func_enable     (key_enable[1]),
     .func_write      (key_write),
     .func_address    (key_macro_address),
@@ -173,6 +175,7 @@ module kv_store
   bist_collar u_key2 (
     .clk             (clk),
     .rst             (rst),
+    .scan_mode       (scan_mode),
     .func_enable     (key_enable[2]),
     .func_write      (key_write),
     .func_address    (key_macro_address),
@@ -190,6 +193,7 @@ module kv_store
   bist_collar u_key3 (
     .clk             (clk),
     .rst             (rst),
+    .scan_mode       (scan_mode),
     .func_enable     (key_enable[3]),
     .func_write      (key_write),
     .func_address    (key_macro_address),
@@ -207,6 +211,7 @@ module kv_store
   bist_collar u_value0 (
     .clk             (clk),
     .rst             (rst),
+    .scan_mode       (scan_mode),
     .func_enable     (value_enable[0]),
     .func_write      (value_write),
     .func_address    (value_macro_address),
@@ -224,6 +229,7 @@ module kv_store
   bist_collar u_value1 (
     .clk             (clk),
     .rst             (rst),
+    .scan_mode       (scan_mode),
     .func_enable     (value_enable[1]),
     .func_write      (value_write),
     .func_address    (value_macro_address),
@@ -241,6 +247,7 @@ module kv_store
   bist_collar u_value2 (
     .clk             (clk),
     .rst             (rst),
+    .scan_mode       (scan_mode),
     .func_enable     (value_enable[2]),
     .func_write      (value_write),
     .func_address    (value_macro_address),
@@ -258,6 +265,7 @@ module kv_store
   bist_collar u_value3 (
     .clk             (clk),
     .rst             (rst),
+    .scan_mode       (scan_mode),
     .func_enable     (value_enable[3]),
     .func_write      (value_write),
     .func_address    (value_macro_address),

@@ -128,10 +128,17 @@ module link_tx
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (send) begin
-      {me_tag, me_data} <= entry[read_pointer];
-    end
+  logic link_clk;
+
+  cg_cell u_link_gate (
+    .clk(clk),
+    .enable(send),
+    .test_enable(scan_mode),
+    .gated_clk(link_clk)
+  );
+
+  always_ff @(posedge link_clk) begin
+    {me_tag, me_data} <= entry[read_pointer];
   end
 
   assign beat_sent = me_valid;

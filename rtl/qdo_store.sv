@@ -123,6 +123,7 @@ module qdo_store
   bist_collar u_query0 (
     .clk(clk),
     .rst(rst),
+    .scan_mode(scan_mode),
     .func_enable(enable[QUERY0]),
     .func_write(write),
     .func_address(address),
@@ -140,6 +141,7 @@ module qdo_store
   bist_collar u_query1 (
     .clk(clk),
     .rst(rst),
+    .scan_mode(scan_mode),
     .func_enable(enable[QUERY0+1]),
     .func_write(write),
     .func_address(address),
@@ -157,6 +159,7 @@ module qdo_store
   bist_collar u_gradient0 (
     .clk(clk),
     .rst(rst),
+    .scan_mode(scan_mode),
     .func_enable(enable[GRADIENT0]),
     .func_write(write),
     .func_address(address),
@@ -174,6 +177,7 @@ module qdo_store
   bist_collar u_gradient1 (
     .clk(clk),
     .rst(rst),
+    .scan_mode(scan_mode),
     .func_enable(enable[GRADIENT0+1]),
     .func_write(write),
     .func_address(address),

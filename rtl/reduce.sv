@@ -10,6 +10,7 @@ module reduce
 ) (
   input  logic clk,
   input  logic rst,
+  input  logic scan_mode,
   input  logic pass_start,
 
   // partial buses at the slice pins
@@ -68,7 +69,6 @@ module reduce
   // gather sixteen values
   logic [5:0] element;
   logic [6:0] row;
-  logic [15:0] lane [16];
 
   always_ff @(posedge clk) begin
     if (rst || pass_start) begin
@@ -82,11 +82,21 @@ module reduce
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < 16; i++) begin
-      if (value_valid && element[3:0] == 4'(i)) begin
-        lane[i] <= value;
-      end
+  // Each lane is written once in sixteen values, so each has a clock gate.
+  logic [15:0] lane [16];
+
+  for (genvar i = 0; i < 16; i++) begin : g_lane
+    logic lane_clk;
+
+    cg_cell u_gate (
+      .clk(clk),
+      .enable(value_valid && element[3:0] == 4'(i)),
+      .test_enable(scan_mode),
+      .gated_clk(lane_clk)
+    );
+
+    always_ff @(posedge lane_clk) begin
+      lane[i] <= value;
     end
   end
 
