@@ -50,8 +50,8 @@ BLOCK_LEFS :=
 BLOCK_LIBS :=
 export PLATFORM_DIR SLOW_LIBS TYPICAL_LIBS FAST_LIBS RAM_LIB RAM_LEF TECH_LEF CELL_LEFS DONT_USE BLOCK_LEFS BLOCK_LIBS
 
-.PHONY: all ci-flow synth-slice floorplan-slice place-slice place-slice-db cts-slice route-slice final-slice \
-        synth-engine floorplan-engine place-engine cts-engine route-engine final-engine picture check-floorplan check-floorplan-slice \
+.PHONY: all ci-flow synth-slice floorplan-slice place-slice place-slice-db cts-slice route-slice eco-slice final-slice \
+        synth-engine floorplan-engine place-engine cts-engine route-engine eco-engine final-engine picture check-floorplan check-floorplan-slice \
         check-floorplan-bad check-scan check-scan-slice check-scan-bad check-cells check-cells-bad flat-timing flat-timing-bad \
         clean-slice clean-engine cell-growth worst-paths FORCE
 FORCE:
@@ -120,6 +120,12 @@ $(SLICE)/route.stamp: $(SLICE)/groute.odb $(SLICE_FLOW) flow/attn_slice/route.tc
 $(SLICE)/route.odb: $(SLICE)/route.stamp
 	$(call layout_step,attn_slice,route)
 
+# recovery of power and area on the routed database
+$(SLICE)/eco.stamp: $(SLICE)/route.odb $(SLICE_FLOW) flow/attn_slice/eco.tcl flow/recovery.tcl constraints/attn_slice.sdc FORCE
+	$(call stamp,$(SLOW_LIBS))
+$(SLICE)/eco.odb: $(SLICE)/eco.stamp
+	$(call layout_step,attn_slice,eco)
+
 # views of the routed slice for the engine: the abstract and one timing model a corner, each
 # corner in a session of its own
 SLICE_VIEWS := $(SLICE)/attn_slice.lef $(foreach corner,ss tt ff,$(SLICE)/attn_slice_$(corner).lib)
@@ -136,6 +142,7 @@ place-slice: $(SLICE)/place.odb $(SLICE)/reports/place_timing.txt
 	@cat $(SLICE)/reports/place_cells.txt
 cts-slice: $(SLICE)/cts.odb
 route-slice: $(SLICE)/route.odb
+eco-slice: $(SLICE)/eco.odb
 final-slice: $(SLICE)/final.gds $(SLICE)/reports/final_timing.txt $(SLICE_VIEWS) $(SLICE)/scan_chains.txt
 
 # engine, with the routed slice as a hardened block
@@ -177,6 +184,11 @@ $(ENGINE)/route.stamp: $(ENGINE)/groute.odb $(SLICE_VIEWS) $(ENGINE_FLOW) flow/a
 $(ENGINE)/route.odb: $(ENGINE)/route.stamp
 	$(call layout_step,attn_engine,route)
 
+$(ENGINE)/eco.stamp: $(ENGINE)/route.odb $(SLICE_VIEWS) $(ENGINE_FLOW) flow/attn_engine/eco.tcl flow/recovery.tcl constraints/attn_engine.sdc FORCE
+	$(call stamp,$(SLOW_LIBS))
+$(ENGINE)/eco.odb: $(ENGINE)/eco.stamp
+	$(call layout_step,attn_engine,eco)
+
 # The engine's views of the slice: every stage after synthesis reads the routed abstract and
 # the model of each corner. The variables are private, so that the slice's own final database,
 # built as a prerequisite of the engine's, does not read its own views.
@@ -193,10 +205,11 @@ place-engine: $(ENGINE)/place.odb $(ENGINE)/reports/place_timing.txt
 	@cat $(ENGINE)/reports/place_cells.txt
 cts-engine: $(ENGINE)/cts.odb
 route-engine: $(ENGINE)/route.odb
+eco-engine: $(ENGINE)/eco.odb
 final-engine: $(ENGINE)/final.gds $(ENGINE)/reports/final_timing.txt $(ENGINE)/scan_chains.txt
 
 # final database, netlist, parasitics and GDS of a level
-$(BUILD)/%/final.odb: $(BUILD)/%/route.odb flow/final.tcl flow/common.tcl flow/%/setup.tcl constraints/%.sdc
+$(BUILD)/%/final.odb: $(BUILD)/%/eco.odb flow/final.tcl flow/common.tcl flow/%/setup.tcl constraints/%.sdc
 	@echo "final database of $*"
 	@LEVEL=$* LEVEL_DIR=$(@D) BLOCK_DIR=$(SLICE) $(PNR) -log $(@D)/final.log flow/final.tcl > /dev/null 2>&1 \
 	  || { tail -20 $(@D)/final.log; exit 1; }
@@ -315,7 +328,7 @@ check-scan-bad: $(SLICE)/place.odb
 	@echo "the bad chains were refused"
 
 # cells of a level at each stage by kind, against its synthesized netlist: make cell-growth LEVEL=attn_slice
-GROWTH_STAGES := floorplan place cts groute route final
+GROWTH_STAGES := floorplan place cts groute route eco final
 cell-growth:
 	@mkdir -p $(BUILD)/$(LEVEL)/reports
 	@for stage in $(GROWTH_STAGES); do \

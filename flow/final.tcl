@@ -5,7 +5,7 @@ set level_dir $env(LEVEL_DIR)
 source $flow_dir/$env(LEVEL)/setup.tcl
 
 read_libraries $env(BLOCK_LEFS) $env(BLOCK_LIBS)
-read_db $level_dir/route.odb
+read_db $level_dir/eco.odb
 
 # The database and the DEF are written ahead of extraction, which drops the router's patches.
 write_db $level_dir/final.odb

@@ -54,3 +54,19 @@ reason = "DLLx1 lockup latches where a scan chain jumps between groups of flops,
 # (ce_in) is high in 8.43% of the cycles, which is 0.25 mW. power.macro_mw can only add to
 # Liberty's figure (the check refuses a value below zero), so none is set, and the memories
 # count 2.57 mW more each than the specification's model.
+
+# Release 1.2 against release 1.1's whole sign-off (runs/26): logic power 10% lower than its
+# 15.070 mW, cell area with the spare groups 5% lower than its 6,261.7 um2, and setup slack at SS
+# no more than 5 ps below its 36.1 ps
+[[goal]]
+figure = "logic_power_mw"
+value = "power_mw - macro_power_mw"
+max = 13.563
+
+[[goal]]
+figure = "cell_area_um2"
+max = 5948.6
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.0311

@@ -18,6 +18,10 @@ set_wire_rc -clock -layer M5
 clock_tree_synthesis -root_buf $clock_root_cell -buf_list $clock_cells -max_skew $clock_skew_target
 attach_memory_clocks $memory_clocks
 
+# A scan hop between two leaves of the tree carries the derate of both branches, which costs a
+# hold cell on most of them (runs/26), so the chains' runs of flops are stitched again in leaf order.
+scan_restitch_by_leaf
+
 # Port budgets now count from the mean arrival at the registers, so the constraints are read again.
 set ::clock_tree_built 1
 read_constraints $sdc flow

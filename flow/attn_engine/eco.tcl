@@ -1,0 +1,80 @@
+# attn_engine power and area recovery on the routed database
+
+source [file join [file dirname [info script]] .. common.tcl]
+source $flow_dir/attn_engine/setup.tcl
+source $flow_dir/recovery.tcl
+
+read_libraries [list $block_dir/attn_slice.lef] [list $block_dir/attn_slice_%s.lib] {ss ff}
+read_db $level_dir/route.odb
+set ::clock_tree_built 1
+set_wire_values
+set_dont_use $env(DONT_USE)
+set_routing_layers -signal $signal_layers -clock $clock_layers
+file mkdir $level_dir/reports
+
+# The layout's own mode holds every path of the functional, capture and BIST modes at once.
+read_constraints $sdc flow
+set_propagated_clock [all_clocks]
+
+# Every path keeps 30 ps of setup at SS, 3% of the period. The slice kept 32.5 ps between
+# registers in release 1.1, and this release may give up 5 ps of it, which leaves 2.5 ps for the
+# new wires of the changed nets. The memories have a typical view only, and the kit's cells slow
+# by up to 1.56 from TT to SS, so their clock-to-output is timed at 1.64 times its typical delay
+# (1.56 times the cells' late derate of 1.05), which is 118 ps over the sign-off's 1.10. Their
+# setup time would grow by 27 ps at most, which the 30 ps already covers.
+set recovery_margin 30
+set downsize_reserve 20
+set memory_slow_derate 1.64
+set_timing_derate -late $memory_slow_derate -cell_delay [get_lib_cells */fakeram_256x128]
+
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+read_extracted_parasitics $level_dir/eco_before.spef
+report_timing_summary $level_dir/reports/eco_before.txt
+set before [layout_state]
+
+# slower and smaller cells where the guard band holds
+remove_fillers
+report_cells $level_dir/reports/eco_cells_before.txt
+global_route -start_incremental
+
+# The top's hold repair before routing left strings of hold cells whose paths keep far more than
+# the margin on the final wires (runs/27): 638 strings of 1,404 cells that end at a flop's data
+# pin would keep 10 ps or more without their cells. Cells are taken off such strings where every
+# mode keeps the margin and a 10 ps guard for the new wire, at SS and FF.
+set hold_guard 10
+remove_surplus_hold $sdc {flow func shift capture bist} $hold_margin $hold_guard
+read_constraints $sdc flow
+set_propagated_clock [all_clocks]
+set_timing_derate -late $memory_slow_derate -cell_delay [get_lib_cells */fakeram_256x128]
+keep_unjudged_cells
+recover_cells $recovery_margin $downsize_reserve
+release_unjudged_cells
+route_changes $before $level_dir/reports
+
+# The new wires are read, and changes on paths that fell under the guard band are taken back.
+# Capture mode sees the clock gates' test pins held high, which the layout's own mode does not
+# judge the same way, so each sign-off mode is read in turn; shift mode times the crossings
+# between the ring and core clocks for hold, which the other modes leave out. Hold left under
+# the margin by the removal above is repaired in each mode.
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+read_extracted_parasitics $level_dir/eco_routed.spef
+set before [layout_state]
+global_route -start_incremental
+foreach mode {flow capture func shift} {
+    read_constraints $sdc $mode
+    set_propagated_clock [all_clocks]
+    set_timing_derate -late $memory_slow_derate -cell_delay [get_lib_cells */fakeram_256x128]
+    take_back_under $recovery_margin
+    repair_timing -hold -hold_margin $hold_margin
+}
+report_recovery
+route_changes $before $level_dir/reports
+finish_routing $level_dir/reports
+
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+read_extracted_parasitics $level_dir/eco.spef
+report_timing_summary $level_dir/reports/eco_timing.txt
+report_cells $level_dir/reports/eco_cells.txt
+
+write_db $level_dir/eco.odb
+write_def $level_dir/eco.def
