@@ -88,11 +88,36 @@ The hold repair's own message explains part of the surplus: it pads endpoints th
 narrowly for coupling and variation" (313 and 113 endpoints in run 2's two repair rounds). We did
 not trace which stage's padding left the 1,404 surplus cells of the baseline build.
 
+Power
+-----
+
+The slice's figures are from its whole sign-off run above. The engine's are from ``signoff run
+signoff/attn_engine.toml --only power`` on run 3's database in a folder of its own: without the
+slice's sign-off beside it, that run counts the slices at nothing, so its total and macro figures
+hold the top's own cells and its four memories only, and its logic figure is the top's own, as in
+the baseline. Power is in mW at the sign-off's workload at TT; it rests on the memory's typical
+view and is an estimate.
+
+===============  ===============  ===============  ===============  ===============
+figure           slice, 1.1       slice, 1.2       top, 1.1         top, 1.2 run 3
+===============  ===============  ===============  ===============  ===============
+internal         31.194           29.439           16.921 (1)       15.399
+switching        5.367            4.933            3.822 (1)        3.409
+leakage          1.105            1.100            0.694 (1)        0.661
+clock            2.548            2.175            2.721            2.579
+sequential       7.898            6.344            4.378            3.052
+combinational    4.625            4.362            3.008            2.512
+logic            15.070           12.880 (-14.5%)  10.107           8.142 (-19.4%)
+===============  ===============  ===============  ===============  ===============
+
+(1) the baseline engine's internal, switching and leakage figures include the four slices and are
+not comparable with the top-only figures of run 3.
+
 Open
 ----
 
 - The recovery must keep the slew limit; the slice fails electrical until it does.
-- No whole engine sign-off, flat timing, own checks or power check has run on the recovered
-  engine.
+- No whole engine sign-off, flat timing or own check has run on the recovered engine, and its
+  area is 16.3 um2 short of the goal.
 - The clean-checkout ``make signoff``, the release 1.2 row of the run record, and the
   before-and-after tables by unit are not made.
