@@ -61,6 +61,13 @@ electrical, record``. Goals passed (4 of 4): power 35.471 mW, logic power 12.88 
 slack only, and its downsizing leaves weak drivers on long nets. Record failed because the
 figures moved from release 1.1's row and no release 1.2 row is recorded yet.
 
+**Slice, with design-rule repair.** The stage now runs the layout tool's design-rule repair on
+the extracted wires before its last routing: 26 slew violations in the flow's reading, 23 cells
+resized and 12 buffers inserted. Final timing is unchanged (30.4 ps between registers at SS,
+12.6 ps hold at FF); cell area 5,780.9 um2 spares apart. ``signoff run signoff/attn_slice.toml
+--only electrical`` in a folder of its own: ``PASS electrical 25 of 25``. The engine's run 3
+below was built on the slice before this change.
+
 **Engine, run 1 (recovery without hold removal).** 2,819 Vt moves and 1,845 downsized cells
 stand. Final timing: register-to-register setup at SS 26.6 ps (baseline 17.3), hold at FF 3.4 ps,
 shift 666.0 ps. Cell area 5,738.5 um2 spares apart against 5,957.7 (-3.7%, the goal is -5%).
@@ -116,7 +123,7 @@ not comparable with the top-only figures of run 3.
 Open
 ----
 
-- The recovery must keep the slew limit; the slice fails electrical until it does.
+- The whole slice sign-off has not been run again after the design-rule repair.
 - No whole engine sign-off, flat timing or own check has run on the recovered engine, and its
   area is 16.3 um2 short of the goal.
 - The clean-checkout ``make signoff``, the release 1.2 row of the run record, and the

@@ -55,6 +55,10 @@ foreach mode {flow capture func} {
     take_back_under $recovery_margin
 }
 report_recovery
+
+# The downsizing judges slack only, and left 607 pins over the slew limit at SS in the sign-off
+# (runs/27), so the design rules are repaired on the extracted wires before the last routing.
+repair_design
 route_changes $before $level_dir/reports
 finish_routing $level_dir/reports
 
