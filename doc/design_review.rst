@@ -197,3 +197,52 @@ Bench runs are named by their ``+test`` argument.
      - medium
      - The interface and the specification are restated at width 8.
      - ``width`` (row intervals from the stated slot lengths)
+
+Review of release 1.1
+---------------------
+
+Release 1.1's build was reviewed before release 1.2's work began. The rows
+name each finding, the change made for it and the run that shows it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Ref
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - The README's targets table did not mark the figures that rest on the
+       memory's typical-only timing view as estimates: setup and hold on the
+       memory paths, power and static drop.
+     - low
+     - The Status text names those figures as estimates, the power and drop
+       rows say "(estimate)", and the memory margin of the recovery is
+       stated as an estimate in the specification (Timing budgets, Recovery
+       guard band and memory margin) and in the README.
+     - README targets table and release 1.2 section
+   * - V2
+     - The release 1.1 record left two changes untraced: the slice's SLVT
+       share rose from 6.9% to 11.5% when the spare cells came in, and the
+       engine's shift slack fell from 664.7 to 404.9 ps.
+     - low
+     - Both traced in the release 1.2 baseline record. The SLVT rise is made
+       by the repair after global routing, which rebuilt fewer cones in 1.1
+       and so gave back fewer SLVT cells; it is not caused by the spares. The
+       shift figure is not a shift path but the 1 ns crossing from
+       ``u_bist_ctrl.busy`` to the TAP's synchronizer, whose wire took
+       delay cells as repeaters in 1.1.
+     - run record 26 (Two traces), from ``scripts/cell_masters.tcl`` on each
+       stage of both builds
+   * - V3
+     - The slice's ECO stage (``flow/attn_slice/eco.tcl``) had never run and
+       read no libraries.
+     - medium
+     - It is now each level's recovery stage on the routed database, run in
+       every build, with its own procedures (``flow/recovery.tcl``) for Vt
+       and drive recovery above the guard band and design-rule repair before
+       its last routing.
+     - run record 27 (every build since commit 2cea42d);
+       ``build/NAME/reports/eco_timing.txt``

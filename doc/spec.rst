@@ -280,6 +280,44 @@ strip carries the row bus west and the partial, score-gradient and BIST buses
 east with a register stage about every 150 um, so no wire between registers is
 longer than about 200 um.
 
+Recovery guard band and memory margin
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From release 1.2 each level's routed database goes through a recovery stage
+that moves cells to a slower threshold voltage or a smaller drive where setup
+slack allows, and then routes the changed nets again. Recovery may not take
+the timing margin below release 1.1's by more than 5 ps, so it works to a
+guard band:
+
+* **Guard band, 30 ps at SS.** The slice kept 32.5 ps of setup between
+  registers in release 1.1. Giving up at most 5 ps leaves 27.5 ps; the
+  remaining 2.5 ps covers the wires that the changed nets get when they are
+  routed again. Every change stands only if each path through the cell keeps
+  30 ps (3% of the period) at SS, and a change whose path falls under it once
+  the new wires are extracted is taken back. Paths that had less than 30 ps
+  before recovery are not touched, so the engine's 17.3 ps between registers
+  cannot shrink by recovery; it can move only with the new wires.
+* **Drive reserve, 20 ps more.** A smaller drive changes the load that its
+  neighbours see and the wire that it drives, which a Vt change does not, so
+  a downsized cell must leave 50 ps on its paths before the wires are read
+  again.
+* **Memory margin.** The memories have a typical view only, and the
+  sign-off derates their delays by 1.10 at SS. The kit's own cells slow by
+  1.42 to 1.56 times from TT to SS (a BUFx2 in RVT across its table). With
+  the cells' late derate of 1.05 on top, a memory built like them could be
+  1.56 × 1.05 = 1.64 times its typical delay at SS. The memory's 218 ps
+  clock-to-output would then be 357 ps, 118 ps more than the 239.8 ps that
+  the sign-off takes at 1.10. Recovery therefore times every memory at 1.64
+  times typical: no path that starts at a memory output may fall under the
+  guard band with that extra 118 ps charged. For paths that end at a memory
+  input the same ratio would raise the memory's setup time by at most 27 ps,
+  which the 30 ps guard band covers. The memory margin is an estimate: it
+  rests on the standard cells' slowdown, not on a slow view of the memory,
+  which the kit does not have.
+
+The release 1.2 records give the memory-path slacks before and after recovery
+against this margin.
+
 Clocks and resets
 -----------------
 
