@@ -115,7 +115,7 @@ $(SLICE)/groute.stamp: $(SLICE)/cts.odb $(SLICE_FLOW) flow/attn_slice/groute.tcl
 $(SLICE)/groute.odb: $(SLICE)/groute.stamp
 	$(call layout_step,attn_slice,groute)
 
-$(SLICE)/route.stamp: $(SLICE)/groute.odb $(SLICE_FLOW) flow/attn_slice/route.tcl constraints/attn_slice.sdc FORCE
+$(SLICE)/route.stamp: $(SLICE)/groute.odb $(SLICE_FLOW) flow/attn_slice/route.tcl tools/pnr_hooks.tcl constraints/attn_slice.sdc FORCE
 	$(call stamp,$(FAST_LIBS))
 $(SLICE)/route.odb: $(SLICE)/route.stamp
 	$(call layout_step,attn_slice,route)
@@ -179,12 +179,12 @@ $(ENGINE)/groute.stamp: $(ENGINE)/cts.odb $(SLICE_VIEWS) $(ENGINE_FLOW) flow/att
 $(ENGINE)/groute.odb: $(ENGINE)/groute.stamp
 	$(call layout_step,attn_engine,groute)
 
-$(ENGINE)/route.stamp: $(ENGINE)/groute.odb $(SLICE_VIEWS) $(ENGINE_FLOW) flow/attn_engine/route.tcl constraints/attn_engine.sdc FORCE
+$(ENGINE)/route.stamp: $(ENGINE)/groute.odb $(SLICE_VIEWS) $(ENGINE_FLOW) flow/attn_engine/route.tcl tools/pnr_hooks.tcl constraints/attn_engine.sdc FORCE
 	$(call stamp,$(FAST_LIBS))
 $(ENGINE)/route.odb: $(ENGINE)/route.stamp
 	$(call layout_step,attn_engine,route)
 
-$(ENGINE)/eco.stamp: $(ENGINE)/route.odb $(SLICE_VIEWS) $(ENGINE_FLOW) flow/attn_engine/eco.tcl flow/recovery.tcl constraints/attn_engine.sdc FORCE
+$(ENGINE)/eco.stamp: $(ENGINE)/route.odb $(SLICE_VIEWS) $(ENGINE_FLOW) flow/attn_engine/eco.tcl flow/recovery.tcl tools/pnr_hooks.tcl constraints/attn_engine.sdc FORCE
 	$(call stamp,$(SLOW_LIBS))
 $(ENGINE)/eco.odb: $(ENGINE)/eco.stamp
 	$(call layout_step,attn_engine,eco)

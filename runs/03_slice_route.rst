@@ -26,7 +26,7 @@ Fix
 ---
 
 The key row now stands 1.08 um under the value row, fillers of all three Vt are named, and
-``repair_routed_timing`` repairs setup and hold on extracted wires before fill.
+The routed-wire repair (``tools/pnr_hooks.tcl``) repairs setup and hold on extracted wires before fill.
 
 ==========================  ===========  ===========
 figure                      before       after

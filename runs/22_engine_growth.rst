@@ -82,8 +82,8 @@ margin.
 The change
 ----------
 
-``repair_routed_timing`` now keeps 8% of each slew limit in hand on the flow's extraction
-(``routed_slew_margin`` in ``flow/attn_engine/setup.tcl``, passed through ``-design_args``),
+The routed-wire repair now keeps 8% of each slew limit in hand on the flow's extraction
+(``routed_slew_margin`` in ``flow/attn_engine/setup.tcl``, passed to its design-rule repair),
 which covers the 1.075 measured above for nets without a long piece. The wire limit is set from
 that same 1 kOhm piece: the extraction's M4 and M5, which carry the top's long wires, have 18 and
 19 Ohm/um, so a 50 um wire stays under 1 kOhm and the limit goes from 35 to 50 um. Nets that

@@ -3,6 +3,7 @@
 source [file join [file dirname [info script]] .. common.tcl]
 source $flow_dir/attn_engine/setup.tcl
 source $flow_dir/recovery.tcl
+source $root_dir/tools/pnr_hooks.tcl
 
 read_libraries [list $block_dir/attn_slice.lef] [list $block_dir/attn_slice_%s.lib] {ss ff}
 read_db $level_dir/route.odb
@@ -55,7 +56,11 @@ route_changes $before $level_dir/reports
 # Capture mode sees the clock gates' test pins held high, which the layout's own mode does not
 # judge the same way, so each sign-off mode is read in turn; shift mode times the crossings
 # between the ring and core clocks for hold, which the other modes leave out. Hold left under
-# the margin by the removal above is repaired in each mode.
+# the margin by the removal above is repaired in each mode. The repair pads only ends that miss
+# the margin: the stock hold repair also padded every end that met it narrowly (572 cells
+# in four rounds that each found no violation), and in shift mode that padding went in front of
+# the scan entry latches, whose borrowed time then left func setup 4 ps short at the slices'
+# scan inputs (runs/28).
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 read_extracted_parasitics $level_dir/eco_routed.spef
 set before [layout_state]
@@ -65,7 +70,7 @@ foreach mode {flow capture func shift} {
     set_propagated_clock [all_clocks]
     set_timing_derate -late $memory_slow_derate -cell_delay [get_lib_cells */fakeram_256x128]
     take_back_under $recovery_margin
-    repair_timing -hold -hold_margin $hold_margin
+    repair_hold_misses $hold_margin
 }
 report_recovery
 route_changes $before $level_dir/reports

@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] .. common.tcl]
 source $flow_dir/attn_slice/setup.tcl
+source $root_dir/tools/pnr_hooks.tcl
 
 read_libraries {} {} {ss ff}
 read_db $level_dir/groute.odb
@@ -17,9 +18,9 @@ file mkdir $level_dir/reports
 detailed_route -output_drc $level_dir/reports/route_drc.rpt
 
 # repair on extracted wires: hold at the fast corner moves by a few ps from the global route's estimate
-repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
-    -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules] \
-    -route_args [list -output_drc $level_dir/reports/route_drc.rpt]
+repair_on_routed_wires $setup_margin $hold_margin \
+    [list -ext_model_file $platform_dir/rcx_patterns.rules] \
+    [list -output_drc $level_dir/reports/route_drc.rpt]
 report_timing_summary $level_dir/reports/route_timing.txt
 finish_routing $level_dir/reports
 
