@@ -289,17 +289,19 @@ slack allows, and then routes the changed nets again. Recovery may not take
 the timing margin below release 1.1's by more than 5 ps, so it works to a
 guard band:
 
-* **Guard band, 30 ps at SS.** The slice kept 32.5 ps of setup between
-  registers in release 1.1. Giving up at most 5 ps leaves 27.5 ps; the
-  remaining 2.5 ps covers the wires that the changed nets get when they are
-  routed again. Every change stands only if each path through the cell keeps
-  30 ps (3% of the period) at SS, and a change whose path falls under it once
-  the new wires are extracted is taken back. Paths that had less than 30 ps
-  before recovery are not touched, so the engine's 17.3 ps between registers
-  cannot shrink by recovery; it can move only with the new wires.
+* **Guard band, 32 ps at SS.** The slice's sign-off read 36.1 ps of setup in
+  release 1.1 and may lose 5 ps of it, which leaves 31.1 ps. A first guard
+  band of 30 ps in the flow's reading left the sign-off at 31.08 ps on an
+  input path into the load register, so the flow now keeps 32 ps, which leaves
+  about 1 ps for the wires that the changed nets get when they are routed
+  again. Every change stands only if each path through the cell keeps the
+  guard band at SS, and a change whose path falls under it once the new wires
+  are extracted is taken back. Paths that had less before recovery are not
+  touched, so the engine's 17.3 ps between registers cannot shrink by
+  recovery; it can move only with the new wires.
 * **Drive reserve, 20 ps more.** A smaller drive changes the load that its
   neighbours see and the wire that it drives, which a Vt change does not, so
-  a downsized cell must leave 50 ps on its paths before the wires are read
+  a downsized cell must leave 52 ps on its paths before the wires are read
   again.
 * **Memory margin.** The memories have a typical view only, and the
   sign-off derates their delays by 1.10 at SS. The kit's own cells slow by
@@ -311,7 +313,7 @@ guard band:
   times typical: no path that starts at a memory output may fall under the
   guard band with that extra 118 ps charged. For paths that end at a memory
   input the same ratio would raise the memory's setup time by at most 27 ps,
-  which the 30 ps guard band covers. The memory margin is an estimate: it
+  which the 32 ps guard band covers. The memory margin is an estimate: it
   rests on the standard cells' slowdown, not on a slow view of the memory,
   which the kit does not have.
 

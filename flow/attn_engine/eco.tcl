@@ -17,13 +17,13 @@ file mkdir $level_dir/reports
 read_constraints $sdc flow
 set_propagated_clock [all_clocks]
 
-# Every path keeps 30 ps of setup at SS, 3% of the period. The slice kept 32.5 ps between
-# registers in release 1.1, and this release may give up 5 ps of it, which leaves 2.5 ps for the
-# new wires of the changed nets. The memories have a typical view only, and the kit's cells slow
-# by up to 1.56 from TT to SS, so their clock-to-output is timed at 1.64 times its typical delay
-# (1.56 times the cells' late derate of 1.05), which is 118 ps over the sign-off's 1.10. Their
-# setup time would grow by 27 ps at most, which the 30 ps already covers.
-set recovery_margin 30
+# Every path keeps 32 ps of setup at SS, the slice's guard band. Paths of the top that had less
+# before recovery get no slower or smaller cells.
+# The memories have a typical view only, and the kit's cells slow by up to 1.56 from TT to SS,
+# so their clock-to-output is timed at 1.64 times its typical delay (1.56 times the cells' late
+# derate of 1.05), which is 118 ps over the sign-off's 1.10. Their setup time would grow by 27 ps
+# at most, which the guard band already covers.
+set recovery_margin 32
 set downsize_reserve 20
 set memory_slow_derate 1.64
 set_timing_derate -late $memory_slow_derate -cell_delay [get_lib_cells */fakeram_256x128]
