@@ -398,3 +398,36 @@ proc remove_surplus_hold {sdc modes margin guard} {
     }
     puts "recovery: $removed hold cells taken off [llength $strings] strings ($strings_touched touched), margin [format %.1f $margin] ps and guard [format %.1f $guard] ps"
 }
+
+# After the last routing, changed cells on paths that fell under the margin get their first Vt
+# back at their present drive. A Vt change keeps the footprint and the wires, so no net is routed
+# again and the extraction stands.
+proc restore_vt_under {margin} {
+    set restored 0
+    for {set round 0} {$round < 20} {incr round} {
+        set found 0
+        foreach path [find_timing_paths -path_delay max -slack_max $margin -group_path_count 2000 \
+                -endpoint_path_count 1] {
+            foreach pin [[$path path] pins] {
+                set name [get_full_name [get_property $pin instance]]
+                if {![dict exists $::recovery_original $name]} continue
+                lassign [dict get $::recovery_original $name] cell ref
+                regexp {_ASAP7_75t_(R|L|SL)$} $ref -> first_vt
+                set current [get_property $cell ref_name]
+                set faster [regsub {_ASAP7_75t_(R|L|SL)$} $current "_ASAP7_75t_$first_vt"]
+                set current_master [[ord::get_db] findMaster $current]
+                set faster_master [[ord::get_db] findMaster $faster]
+                if {$faster eq $current || $faster_master eq "NULL"
+                    || [$faster_master getWidth] != [$current_master getWidth]} continue
+                replace_cell $cell $faster
+                if {$faster eq $ref} {
+                    dict unset ::recovery_original $name
+                }
+                incr found
+            }
+        }
+        incr restored $found
+        if {!$found} break
+    }
+    puts "recovery: $restored cells given their first Vt back on paths under [format %.1f $margin] ps"
+}

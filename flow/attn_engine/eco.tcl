@@ -76,8 +76,19 @@ report_recovery
 route_changes $before $level_dir/reports
 finish_routing $level_dir/reports
 
+# The last routing moves neighbouring wires too, and took a row-bus path from 40.6 to 7.2 ps
+# (runs/28), so paths under the guard band on the final wires get their first Vt back.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 read_extracted_parasitics $level_dir/eco.spef
+foreach mode {flow capture func shift} {
+    read_constraints $sdc $mode
+    set_propagated_clock [all_clocks]
+    set_timing_derate -late $memory_slow_derate -cell_delay [get_lib_cells */fakeram_256x128]
+    restore_vt_under $recovery_margin
+}
+read_constraints $sdc flow
+set_propagated_clock [all_clocks]
+report_recovery
 report_timing_summary $level_dir/reports/eco_timing.txt
 report_cells $level_dir/reports/eco_cells.txt
 
