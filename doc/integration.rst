@@ -26,10 +26,10 @@ final-engine``), with the tools and the thread count (``THREADS``) that
 ``build/`` is committed, and ``manifest.txt`` names the commit that built a
 set of views.
 
-The engine's views are those of the release's engine, which is the base
-layout after its metal-only ECO (``build/eco/attn_engine``, see the section on
-spare cells below). The slice's views come from its base layout, which the
-ECO leaves as it is.
+From release 1.2 both levels are full-layer builds, and the views come from
+each level's final database (``build/attn_slice``, ``build/attn_engine``),
+after its recovery stage. Release 1.1's engine views came from its metal-only
+ECO, which that release's own commit rebuilds.
 
 ``make check-views`` holds each level's LEF and Liberty ports to its netlist,
 compares the engine's models with flat timing of the routed engine at eleven
@@ -451,13 +451,11 @@ group, with every input on the group's tie-low cell and every output open
 scan chain, and their clock pins are tied low like their other inputs, so the
 chip's test and timing see them as unclocked cells with constant inputs.
 
-An ECO of the engine starts from the base's final database. The frozen RTL and
-scripts rebuild that base, the change stands as patches in ``eco/``, and the
-ECO is a script (``flow/attn_engine/eco.tcl``) that connects spare gates and
-routes the changed nets again. Its own sign-off configuration
-(``signoff/attn_engine_eco.toml``) holds the result to the base: no cell
-added, removed, moved or resized, and the fill in place. Release 1.1 is such
-an ECO: Q and dO rows at 128 and above are dropped, and the ID register reads
-0x4154_0002 (``doc/interface.rst``). It uses 13 spare gates and changes no
-port, pin or outline.
+A metal-only ECO starts from the released build's final database. The
+released commit rebuilds that base, the change is connected to spare gates,
+and only the changed nets are routed again, with nothing added, removed, moved
+or resized. Release 1.1 was made that way (Q and dO rows at 128 and above
+dropped, and the ID register reading 0x4154_0002, with 13 spare gates and no
+port, pin or outline changed). Release 1.2 takes that change into the RTL and
+is a full-layer build with new spare groups, ready for the next metal fix.
 

@@ -487,13 +487,15 @@ under 3% of each level's own cell area.
 =========== ====== ===== ========== ================== ==================
 Level       Groups Cells Area (um²) Share of cell area Farthest register
 =========== ====== ===== ========== ================== ==================
-attn_slice  41     779   92.7       1.5%               24.9 um
-attn_engine 65     1,235 146.9      2.5%               23.8 um
+attn_slice  44     836   99.4       1.7%               24.2 um
+attn_engine 63     1,197 142.4      2.5%               23.8 um
 =========== ====== ===== ========== ================== ==================
 
-The share is taken of the level's final cell area without the spares (6,169
-and 5,958 um²), and the distance is measured from each register to the
-nearest group's tie cell, at placement (``reports/spares.txt`` of each level).
+The share is taken of the level's final cell area without the spares (5,781
+and 5,605 um² in release 1.2), and the distance is measured from each register
+to the nearest group's tie cell, at placement (``reports/spares.txt`` of each
+level). Release 1.1 had 41 and 65 groups (779 and 1,235 cells); the counts
+follow the placement of each build.
 
 The engine's share is the higher because its logic is spread thinly over the
 south strip and the east column. The groups are placed after the scan chains

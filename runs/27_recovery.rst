@@ -1,10 +1,11 @@
-Release 1.2 recovery runs (work in progress)
-============================================
+Release 1.2 recovery runs
+=========================
 
 This record gives the runs of release 1.2's power and area recovery so far, failed ones
 included, against the baseline of runs/26. The flow is that of commit 2cea42d (the recovery stage
 ``flow/NAME/eco.tcl`` with ``flow/recovery.tcl``) on the RTL of commit 340aaef. Builds ran at
-``THREADS=8`` on an empty ``build/``. Release 1.2 is not signed off: see "Open" below.
+``THREADS=8`` on an empty ``build/``. The items under "Open" were taken up in runs/28, which
+carries the recovery to the release.
 
 Steps and their causes
 ----------------------
