@@ -431,3 +431,35 @@ proc restore_vt_under {margin} {
     }
     puts "recovery: $restored cells given their first Vt back on paths under [format %.1f $margin] ps"
 }
+
+# Paths still under the margin after that take their other logic and repair cells to SLVT at the
+# present drive, which again keeps every footprint and wire. Hold cells, registers, clock cells
+# and spares are left as they are.
+proc fastest_vt_under {margin} {
+    set swapped 0
+    for {set round 0} {$round < 20} {incr round} {
+        set found 0
+        foreach path [find_timing_paths -path_delay max -slack_max $margin -group_path_count 2000 \
+                -endpoint_path_count 1] {
+            foreach pin [[$path path] pins] {
+                set cell [get_property $pin instance]
+                set name [get_full_name $cell]
+                if {[regexp {^(clk|spare_|hold[0-9])} $name]} continue
+                set instance [sta::sta_to_db_inst $cell]
+                if {$instance eq "NULL" || [$instance isDoNotTouch]} continue
+                set current [get_property $cell ref_name]
+                if {[regexp {^(ICG|SDF|DFF|DHL|DLL|TIE)} $current]} continue
+                if {![regexp {_ASAP7_75t_(R|L)$} $current]} continue
+                set faster [regsub {_ASAP7_75t_(R|L)$} $current "_ASAP7_75t_SL"]
+                set current_master [[ord::get_db] findMaster $current]
+                set faster_master [[ord::get_db] findMaster $faster]
+                if {$faster_master eq "NULL" || [$faster_master getWidth] != [$current_master getWidth]} continue
+                replace_cell $cell $faster
+                incr found
+            }
+        }
+        incr swapped $found
+        if {!$found} break
+    }
+    puts "recovery: $swapped cells moved to SLVT on paths still under [format %.1f $margin] ps"
+}

@@ -73,11 +73,19 @@ foreach mode {flow capture func shift} {
     repair_hold_misses $hold_margin
 }
 report_recovery
+
+# The downsizing judges slack only, and left 13 pins over the slew limit at SS in the sign-off
+# (runs/28), so the design rules are repaired on the extracted wires before the last routing.
+read_constraints $sdc flow
+set_propagated_clock [all_clocks]
+repair_design -slew_margin $routed_slew_margin
 route_changes $before $level_dir/reports
 finish_routing $level_dir/reports
 
 # The last routing moves neighbouring wires too, and took a row-bus path from 40.6 to 7.2 ps
-# (runs/28), so paths under the guard band on the final wires get their first Vt back.
+# (runs/28), so paths under the guard band on the final wires get their first Vt back. The
+# design-rule repair's new buffers are no recovered cells, and one of them left a row-bus path at
+# 5.4 ps, so the cells of paths still under the guard band then move to SLVT.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 read_extracted_parasitics $level_dir/eco.spef
 foreach mode {flow capture func shift} {
@@ -85,6 +93,7 @@ foreach mode {flow capture func shift} {
     set_propagated_clock [all_clocks]
     set_timing_derate -late $memory_slow_derate -cell_delay [get_lib_cells */fakeram_256x128]
     restore_vt_under $recovery_margin
+    fastest_vt_under $recovery_margin
 }
 read_constraints $sdc flow
 set_propagated_clock [all_clocks]
