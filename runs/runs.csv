@@ -29,3 +29,6 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 24_spare_cells,2026-12-22,attn_slice,signoff,32.5,0.0,11.8,0,0,6169.0,41 spare groups (779 cells) and 316 ports buffered after hold repair: SIGNOFF PASS with 28 checks; sign-off drop 0.138% / 0.129%
 24_spare_cells,2026-12-22,attn_engine,signoff,0.0,0.0,3.5,0,0,5957.7,65 spare groups (1235 cells): SIGNOFF PASS with 29 checks; flat timing passes (hold 16.2 / 3.5 ps) after the slice's port buffers moved to global routing; sign-off drop 1.46% / 1.53%
 25_eco,2026-12-22,attn_engine,eco,0.0,0.0,3.5,0,0,5957.7,metal-only ECO with 13 spare gates and 28 nets routed again: SIGNOFF PASS attn_engine-eco with 31 checks; frozen holds 0 cells added removed resized or moved; ready and beat_valid keep 43.7 and 78.2 ps setup and 36.7 and 6.5 ps hold
+27_recovery,2026-12-22,attn_slice,signoff,30.4,0.0,12.6,0,0,5779.9,recovery stage on the routed slice: logic power 12.88 mW (-14.5%); whole sign-off failed electrical (607 pins over the slew limit from downsizing) and record
+27_recovery,2026-12-22,attn_engine,eco,22.0,0.0,4.9,,,5676.1,run 3 of the engine's recovery stage with surplus hold cells off: 4.7% below release 1.1's area; hold repair put back 1475 of 2738 cells
+28_release_1_2,2026-12-22,attn_slice,signoff,31.7,0.0,12.5,0,0,5780.9,clean clone of 7db4c93 with a 32 ps guard band: SIGNOFF PASS with 27 checks; sign-off setup 35.9 ps; logic 12.880 mW; drop 0.132% / 0.129%

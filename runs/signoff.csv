@@ -31,15 +31,16 @@ attn_engine-eco,timed_endpoints,86031
 attn_engine-eco,wire_length_um,713464
 attn_slice,bench_bwd_row_cycles,4096
 attn_slice,bench_fwd_row_cycles,2048
-attn_slice,cell_area_um2,6261.69
+attn_slice,cell_area_um2,5880.3
 attn_slice,core_area_um2,32481.9
 attn_slice,die_area_um2,33312.4
 attn_slice,excepted_endpoints,0
 attn_slice,exceptions,2
-attn_slice,hold_slack_ns,0.012647
+attn_slice,hold_slack_ns,0.012021
+attn_slice,logic_power_mw,12.8804
 attn_slice,period_ns,1
-attn_slice,power_mw,37.6656
-attn_slice,setup_slack_ns,0.036108
-attn_slice,synth_cells,27665
-attn_slice,timed_endpoints,80472
-attn_slice,wire_length_um,345333
+attn_slice,power_mw,35.4715
+attn_slice,setup_slack_ns,0.035921
+attn_slice,synth_cells,25513
+attn_slice,timed_endpoints,80652
+attn_slice,wire_length_um,352681
