@@ -5,6 +5,87 @@ source $flow_dir/attn_engine/setup.tcl
 source $flow_dir/recovery.tcl
 source $root_dir/tools/pnr_hooks.tcl
 
+# Drivers of routed wires of at least min_length um
+proc long_wire_drivers {min_length} {
+    set drivers {}
+    foreach net [get_nets *] {
+        set db_net [sta::sta_to_db_net $net]
+        if {$db_net eq "NULL" || [$db_net isSpecial]} continue
+        set wire [$db_net getWire]
+        if {$wire eq "NULL" || [ord::dbu_to_microns [$wire getLength]] < $min_length} continue
+        set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+        if {[llength $driver] != 1} continue
+        set cell [get_cells -of_objects $driver]
+        if {[regexp {^(clk|spare_)} [get_full_name $cell]]} continue
+        if {[sta::sta_to_db_inst $cell] eq "NULL"} continue
+        if {![regexp {_ASAP7_75t_(R|L|SL)$} [get_property $cell ref_name]]} continue
+        lappend drivers $cell
+    }
+    return $drivers
+}
+
+# Drivers of long wires keep their master through the recovery, and stay with the unjudged
+# cells, which are released together.
+proc keep_long_wire_drivers {min_length} {
+    set drivers [long_wire_drivers $min_length]
+    set_dont_touch $drivers
+    lappend ::recovery_kept {*}$drivers
+    puts "long wires: [llength $drivers] drivers of wires over $min_length um keep their masters"
+}
+
+# Drivers of routed wires of at least min_length um take the next larger drive of their function
+# and Vt, up to four steps, while a load's slew at SS exceeds limit (ps). The net and its
+# extracted wire stay as they are; the wider driver is legalized and its nets routed again.
+proc strengthen_long_wires {min_length limit {change 1}} {
+    set masters [recovery_masters]
+    set grown 0
+    set left 0
+    foreach net [get_nets *] {
+        set db_net [sta::sta_to_db_net $net]
+        if {$db_net eq "NULL" || [$db_net isSpecial]} continue
+        set wire [$db_net getWire]
+        if {$wire eq "NULL" || [ord::dbu_to_microns [$wire getLength]] < $min_length} continue
+        set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+        if {[llength $driver] != 1} continue
+        set cell [get_cells -of_objects $driver]
+        set name [get_full_name $cell]
+        if {[regexp {^(clk|spare_)} $name]} continue
+        set instance [sta::sta_to_db_inst $cell]
+        if {$instance eq "NULL" || [$instance isDoNotTouch]} continue
+        set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+        for {set step 0} {$step < 4} {incr step} {
+            set worst 0
+            foreach load $loads {
+                set slew [get_property $load slew_max]
+                if {$slew ne "INF" && $slew > $worst} {
+                    set worst $slew
+                }
+            }
+            if {$worst <= $limit || !$change} break
+            set ref [get_property $cell ref_name]
+            if {![regexp {^(.+)x([0-9p]+)(f?)_ASAP7_75t_(R|L|SL)$} $ref -> function drive strong vt]} break
+            if {[regexp {^(ICG|DHL|DLL|TIE)} $function] || ![dict exists $masters $function$strong]} break
+            set drive [string map {p .} $drive]
+            set next {}
+            foreach entry [lsort -real -index 0 [dict get $masters $function$strong]] {
+                lassign $entry entry_drive entry_vt entry_name
+                if {$entry_vt eq $vt && $entry_drive > $drive} {
+                    set next $entry_name
+                    break
+                }
+            }
+            if {$next eq ""} break
+            replace_cell $cell $next
+            incr grown
+        }
+        if {$worst > $limit} {
+            incr left
+            puts "long wire: [get_full_name $net] keeps [format %.1f $worst] ps at its loads"
+        }
+    }
+    puts "long wires: $grown drive steps; $left nets over [format %.1f $limit] ps"
+}
+
 read_libraries [list $block_dir/attn_slice.lef] [list $block_dir/attn_slice_%s.lib] {ss ff}
 read_db $level_dir/route.odb
 set ::clock_tree_built 1
@@ -25,6 +106,15 @@ set_propagated_clock [all_clocks]
 # at most, which the guard band already covers.
 set recovery_margin 32
 set downsize_reserve 20
+# Long wires: the cells' slew limit at SS is 320 ps, and the sign-off read up to 84% more slew
+# than the flow on wires with pieces over 1 kOhm (runs/22).
+set long_wire_length 100.0
+# The scan inputs' budget counts from a register in a slice. Flat timing clocks that register
+# through the slice's own tree and read hold at the scan entry latches 4 to 5 ps worse than the
+# top with the slice's view: -0.8 ps on scan_in[10] (runs/28). Their hold repair therefore
+# counts the inputs 8 ps earlier.
+set scan_entry_hold_guard 8
+set long_wire_slew [expr {320.0 / 1.84}]
 set memory_slow_derate 1.64
 set_timing_derate -late $memory_slow_derate -cell_delay [get_lib_cells */fakeram_256x128]
 
@@ -33,7 +123,10 @@ read_extracted_parasitics $level_dir/eco_before.spef
 report_timing_summary $level_dir/reports/eco_before.txt
 set before [layout_state]
 
-# slower and smaller cells where the guard band holds
+# slower and smaller cells where the guard band holds. Drivers of wires over 100 um keep their
+# masters: the recovery had taken such drivers from BUFx10 and BUFx12 down to BUFx3 and BUFx2 on
+# the 180 um bus across the memories, the last routing then doubled one wire's capacitance (22 to
+# 46 fF), and the sign-off read 402 ps of slew against the limit of 320 (runs/29).
 remove_fillers
 report_cells $level_dir/reports/eco_cells_before.txt
 global_route -start_incremental
@@ -48,6 +141,7 @@ read_constraints $sdc flow
 set_propagated_clock [all_clocks]
 set_timing_derate -late $memory_slow_derate -cell_delay [get_lib_cells */fakeram_256x128]
 keep_unjudged_cells
+keep_long_wire_drivers $long_wire_length
 recover_cells $recovery_margin $downsize_reserve
 release_unjudged_cells
 route_changes $before $level_dir/reports
@@ -70,15 +164,21 @@ foreach mode {flow capture func shift} {
     set_propagated_clock [all_clocks]
     set_timing_derate -late $memory_slow_derate -cell_delay [get_lib_cells */fakeram_256x128]
     take_back_under $recovery_margin
+    set_input_delay {*}[at_mean_arrival clk] -min -$scan_entry_hold_guard [get_ports scan_in*]
     repair_hold_misses $hold_margin
 }
 report_recovery
 
 # The downsizing judges slack only, and left 13 pins over the slew limit at SS in the sign-off
 # (runs/28), so the design rules are repaired on the extracted wires before the last routing.
+# That repair still left 3 pins up to 3.4 ps over the limit in the sign-off (runs/28): each ends
+# a two-pin net of about 180 um across a slice, where no buffer can stand, and the sign-off read
+# 16 to 52% more slew on such nets than the flow. Drivers of wires over 100 um therefore grow
+# until their loads keep the limit with the 84% of runs/22 in hand.
 read_constraints $sdc flow
 set_propagated_clock [all_clocks]
 repair_design -slew_margin $routed_slew_margin
+strengthen_long_wires $long_wire_length $long_wire_slew
 route_changes $before $level_dir/reports
 finish_routing $level_dir/reports
 
@@ -98,6 +198,7 @@ foreach mode {flow capture func shift} {
 read_constraints $sdc flow
 set_propagated_clock [all_clocks]
 report_recovery
+strengthen_long_wires $long_wire_length $long_wire_slew 0
 report_timing_summary $level_dir/reports/eco_timing.txt
 report_cells $level_dir/reports/eco_cells.txt
 
