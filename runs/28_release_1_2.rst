@@ -318,3 +318,7 @@ Not checked
   at the top cannot be told from the placement's change between builds. Build A to B, on one
   routed database, isolates the hold repair's 43.4 um2.
 - The hold strings at the top that end at a flop's D (1,570 cells) were not traced further.
+
+Run 29 follows this record: the engine's slew on long wires and its flat hold at the scan
+entry latches were mended in commit 64aedda, whose clean clone gives the engine's power, and
+its sign-off found the ``rtl`` check failing.

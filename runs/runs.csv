@@ -32,3 +32,8 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 27_recovery,2026-12-22,attn_slice,signoff,30.4,0.0,12.6,0,0,5779.9,recovery stage on the routed slice: logic power 12.88 mW (-14.5%); whole sign-off failed electrical (607 pins over the slew limit from downsizing) and record
 27_recovery,2026-12-22,attn_engine,eco,22.0,0.0,4.9,,,5676.1,run 3 of the engine's recovery stage with surplus hold cells off: 4.7% below release 1.1's area; hold repair put back 1475 of 2738 cells
 28_release_1_2,2026-12-22,attn_slice,signoff,31.7,0.0,12.5,0,0,5780.9,clean clone of 7db4c93 with a 32 ps guard band: SIGNOFF PASS with 27 checks; sign-off setup 35.9 ps; logic 12.880 mW; drop 0.132% / 0.129%
+29_long_wires,2026-12-22,attn_engine,eco,32.2,0.0,3.4,,,5620.9,build G (trial): drivers of wires over 100 um grown after the design-rule repair (331 steps); sign-off electrical read 402 ps on a 190 um net whose driver the recovery had downsized from BUFx10 to BUFx3
+29_long_wires,2026-12-22,attn_engine,eco,32.0,0.0,3.4,,,5642.3,build H (64aedda): drivers of wires over 100 um keep their masters (828 cells) and scan inputs get 8 ps of hold guard; sign-off electrical passes (worst slew 0.280 ns); flat hold 0.2 ps
+29_long_wires,2026-12-23,attn_slice,signoff,31.7,0.0,12.5,0,0,5780.9,clean clone of 64aedda: SIGNOFF PASS with 27 checks as in run 28
+29_long_wires,2026-12-23,attn_engine,signoff,32.0,0.0,3.4,0,0,5642.3,clean clone of 64aedda: 27 checks passed and rtl failed (a lane array under 16 gated clocks reads as a memory with several write clocks); logic 7.991 mW (-20.9%); sign-off drop 1.44%
+29_long_wires,2026-12-23,attn_engine,groute,-1221.4,-403197.0,3.6,635,,,build I from 7257b77 (lane registers in generate blocks): the global-route stage stopped after its setup repair was taken back for hold; reverted in b8f55eb
