@@ -173,7 +173,14 @@ overflow of 635 left by the incremental routing (437). Its hold repair ran first
 repair that followed reached +15.8 ps but was taken back because it cost hold slack (RSZ-9930).
 That left -1,201.9 ps on the path from ``u_cfg_fetch.pass_bias[6]`` to ``u_slice0/cfg_bias[6]``,
 whose wire runs through about 30 buffers, many of them the kit's slow ``HB1xp67``. Why this
-placement gave such a path was not traced. Commit b8f55eb
+placement gave such a path was not traced. The sign-off's
+``rtl`` check, run alone on that build's placed netlist (a scratch copy of the engine's
+configuration with ``place.def`` as its DEF, in the scratch clone only) passed::
+
+    PASS  rtl          7 of 7 items passed, 146 s
+            note: not a full proof: 24 of 30411 compare points rest on 20000 random cycles ...
+
+so the fix serves the reader; the routed layout still has to be made. Commit b8f55eb
 reverts 7257b77, so main builds release 1.2's layout of 64aedda again. The fix of the RTL waits
 for a layout of the new netlist, which was not attempted in this session: a build and the
 engine's sign-off take about two hours together, more than was left before landing.
