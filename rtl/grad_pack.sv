@@ -75,11 +75,14 @@ module grad_pack
   // Slot 4b+k fills lanes 4k to 4k+3. The first slot of a beat also clears
   // the other lanes, which leaves zeros where a short last beat has no slot.
   // A lane is written in one slot of four and cleared in another, so each
-  // has a clock gate.
+  // has a clock gate. Each lane's register stands in its own generate block:
+  // one array written under sixteen gated clocks reads as a memory with
+  // several write clocks, which a netlist reader cannot map to flops.
   logic [15:0] lane [16];
 
   for (genvar i = 0; i < 16; i++) begin : g_lane
     logic lane_clk;
+    logic [15:0] value;
 
     cg_cell u_gate (
       .clk(clk),
@@ -90,11 +93,13 @@ module grad_pack
 
     always_ff @(posedge lane_clk) begin
       if (slot[1:0] == 2'(i / SLICES)) begin
-        lane[i] <= aligned_data[16*(i % SLICES) +: 16];
+        value <= aligned_data[16*(i % SLICES) +: 16];
       end else begin
-        lane[i] <= '0;
+        value <= '0;
       end
     end
+
+    assign lane[i] = value;
   end
 
   always_ff @(posedge clk) begin

@@ -83,10 +83,14 @@ module reduce
   end
 
   // Each lane is written once in sixteen values, so each has a clock gate.
+  // Each lane's register stands in its own generate block: one array written
+  // under sixteen gated clocks reads as a memory with several write clocks,
+  // which a netlist reader cannot map to flops.
   logic [15:0] lane [16];
 
   for (genvar i = 0; i < 16; i++) begin : g_lane
     logic lane_clk;
+    logic [15:0] held;
 
     cg_cell u_gate (
       .clk(clk),
@@ -96,8 +100,10 @@ module reduce
     );
 
     always_ff @(posedge lane_clk) begin
-      lane[i] <= value;
+      held <= value;
     end
+
+    assign lane[i] = held;
   end
 
   // The beat leaves the cycle after its last lane is written. The next
