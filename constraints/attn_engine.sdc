@@ -133,8 +133,11 @@ if {$mode eq "shift"} {
     # As in func, but rst_n and ring_rst_n arrive at the mean clock arrival, as in shift, so that
     # the repair covers their removal checks there (rst_n's removal at its synchronizer missed
     # by 1.2 ps in shift at FF once the port was buffered). rst_n's hold to ld_ready, which it
-    # reaches through the reset bypass, is left out below: no 1 GHz cycle launches it.
-    set_input_delay -clock clk 0 [get_ports rst_n]
+    # reaches through the reset bypass, is left out below: no 1 GHz cycle launches it. With rst_n
+    # at 0 ps instead, its bypass paths asked for the whole tree latency in hold padding, part of
+    # which stood on the reset net that the synchronizer shares with the bypass and took setup
+    # slack from the synchronized reset; global routing's setup repair was then taken back whole.
+    set_input_delay {*}$core 0 [get_ports rst_n]
     set_input_delay {*}$ring 0 [get_ports ring_rst_n]
     set async_resets [get_ports {rst_n ring_rst_n tap_trst_n}]
 } else {
@@ -149,6 +152,17 @@ if {$mode eq "flow"} {
     # bound therefore covers the synchronizer, and the bypass paths keep the ordinary clk check.
     set_max_delay 1000 -ignore_clock_latency -from [get_ports {ring_rst_n tap_trst_n}]
     set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n] -to [get_cells u_core_reset.release_stage*]
+    # Past the synchronizer rst_n reaches the logic only through the scan-mode bypass. No mode of
+    # the sign-off times that at 1 GHz: func and bist hold scan_mode low, which closes the bypass,
+    # capture holds rst_n, and shift gives it a 10 ns cycle. Its setup is left out here, and its
+    # hold stays, as shift checks it.
+    set bypass_ends [all_outputs]
+    foreach cell [all_registers] {
+        if {![string match u_core_reset.release_stage* [get_full_name $cell]]} {
+            lappend bypass_ends $cell
+        }
+    }
+    set_false_path -setup -from [get_ports rst_n] -to $bypass_ends
 } else {
     set_max_delay 1000 -ignore_clock_latency -from $async_resets
 }
@@ -180,4 +194,14 @@ foreach {from to} $crossings {
     if {$mode ne "flow" || "tck" in [list $from $to]} {
         set_false_path -hold -from [get_clocks $from] -to [get_clocks $to]
     }
+}
+
+# A lockup latch on ring_clk is open while ring_clk is low. In shift, with both clocks in phase,
+# it hands its bit on half a shift cycle before the next clk edge, and the sign-off's shift mode
+# times it so. Here ring_clk runs at four core periods, and its falling edge meets a rising clk
+# edge: a hold check at zero cycles that shift does not have, which asked for as much padding as
+# the core tree's latency exceeds the ring tree's. Its hold edge moves one core period back,
+# which still leaves less than shift's half cycle.
+if {$mode eq "flow"} {
+    set_multicycle_path -hold -end 1 -fall_from [get_clocks ring_clk] -to [get_clocks clk]
 }
