@@ -109,11 +109,13 @@ set downsize_reserve 20
 # Long wires: the cells' slew limit at SS is 320 ps, and the sign-off read up to 84% more slew
 # than the flow on wires with pieces over 1 kOhm (runs/22).
 set long_wire_length 100.0
-# The scan inputs' budget counts from a register in a slice. Flat timing clocks that register
-# through the slice's own tree and read hold at the scan entry latches 4 to 5 ps worse than the
-# top with the slice's view: -0.8 ps on scan_in[10] (runs/28). Their hold repair therefore
-# counts the inputs 8 ps earlier.
-set scan_entry_hold_guard 8
+# The core inputs' budgets count from a register in a slice. Flat timing clocks that register
+# through the slice's own tree and read hold at the top 4 to 5 ps worse than the top with the
+# slice's view: -0.8 ps on scan_in[10] (runs/28), and -0.7 ps on ld_data[244] once the layout
+# changed (runs/30). Their hold repair therefore counts every input on the core clock 8 ps
+# earlier: the scan inputs, the load stream and the link's credit.
+set input_hold_guard 8
+set guarded_inputs {scan_in* ld_valid ld_data* ld_kind* ld_index* me_credit}
 set long_wire_slew [expr {320.0 / 1.84}]
 set memory_slow_derate 1.64
 set_timing_derate -late $memory_slow_derate -cell_delay [get_lib_cells */fakeram_256x128]
@@ -164,7 +166,7 @@ foreach mode {flow capture func shift} {
     set_propagated_clock [all_clocks]
     set_timing_derate -late $memory_slow_derate -cell_delay [get_lib_cells */fakeram_256x128]
     take_back_under $recovery_margin
-    set_input_delay {*}[at_mean_arrival clk] -min -$scan_entry_hold_guard [get_ports scan_in*]
+    set_input_delay {*}[at_mean_arrival clk] -min -$input_hold_guard [get_ports $guarded_inputs]
     repair_hold_misses $hold_margin
 }
 report_recovery
