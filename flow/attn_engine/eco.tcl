@@ -86,6 +86,42 @@ proc strengthen_long_wires {min_length limit {change 1}} {
     puts "long wires: $grown drive steps; $left nets over [format %.1f $limit] ps"
 }
 
+# Drivers of long wires whose loads still read over the limit on the final wires move to SLVT.
+# A threshold flavour keeps the cell's footprint and pins, so the routed wires stay as they are.
+proc speed_long_wire_drivers {min_length limit} {
+    set swapped 0
+    foreach net [get_nets *] {
+        set db_net [sta::sta_to_db_net $net]
+        if {$db_net eq "NULL" || [$db_net isSpecial]} continue
+        set wire [$db_net getWire]
+        if {$wire eq "NULL" || [ord::dbu_to_microns [$wire getLength]] < $min_length} continue
+        set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+        if {[llength $driver] != 1} continue
+        set cell [get_cells -of_objects $driver]
+        if {[regexp {^(clk|spare_)} [get_full_name $cell]]} continue
+        set instance [sta::sta_to_db_inst $cell]
+        if {$instance eq "NULL" || [$instance isDoNotTouch]} continue
+        set worst 0
+        foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+            set slew [get_property $load slew_max]
+            if {$slew ne "INF" && $slew > $worst} {
+                set worst $slew
+            }
+        }
+        if {$worst <= $limit} continue
+        set current [get_property $cell ref_name]
+        if {[regexp {^(ICG|SDF|DFF|DHL|DLL|TIE)} $current]} continue
+        if {![regexp {_ASAP7_75t_(R|L)$} $current]} continue
+        set faster [regsub {_ASAP7_75t_(R|L)$} $current "_ASAP7_75t_SL"]
+        set current_master [[ord::get_db] findMaster $current]
+        set faster_master [[ord::get_db] findMaster $faster]
+        if {$faster_master eq "NULL" || [$faster_master getWidth] != [$current_master getWidth]} continue
+        replace_cell $cell $faster
+        incr swapped
+    }
+    puts "long wires: $swapped drivers moved to SLVT on the final wires"
+}
+
 read_libraries [list $block_dir/attn_slice.lef] [list $block_dir/attn_slice_%s.lib] {ss ff}
 read_db $level_dir/route.odb
 set ::clock_tree_built 1
@@ -197,8 +233,14 @@ foreach mode {flow capture func shift} {
     restore_vt_under $recovery_margin
     fastest_vt_under $recovery_margin
 }
+# The last routing also reroutes long wires and their neighbours: in build K of runs/30 a 175 um
+# wire whose loads read 148 ps before it read 240 ps after it (22 to 37 fF), and the sign-off
+# read 325 ps, over the limit of 320. Its driver, a BUFx3 at RVT, had never been grown. Drivers of
+# wires that read over the limit on the final wires therefore move to SLVT, which needs no new
+# routing; the sign-off read up to 1.52 times the flow on the same wires (runs/29).
 read_constraints $sdc flow
 set_propagated_clock [all_clocks]
+speed_long_wire_drivers $long_wire_length $long_wire_slew
 report_recovery
 strengthen_long_wires $long_wire_length $long_wire_slew 0
 report_timing_summary $level_dir/reports/eco_timing.txt
