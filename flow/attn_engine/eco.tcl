@@ -152,6 +152,13 @@ set long_wire_length 100.0
 # earlier: the scan inputs, the load stream and the link's credit.
 set input_hold_guard 8
 set guarded_inputs {scan_in* ld_valid ld_data* ld_kind* ld_index* me_credit}
+# The sign-off's extraction read hold at FF up to 12.9 ps below the flow's on the same layout
+# (median 0.6 ps), worst on the paths from u_load_unit's beat registers to its upper row
+# registers, whose capture clock runs a long trunk that the sign-off reads 10 ps slower
+# (runs/30). Five ends missed by up to 1.5 ps with the flow's 3 ps margin; with every end kept at
+# 12 ps in the flow, none of the measured ends would read under 2 ps in the sign-off. The last
+# hold repair therefore keeps 12 ps.
+set signoff_hold_margin 12
 set long_wire_slew [expr {320.0 / 1.84}]
 set memory_slow_derate 1.64
 set_timing_derate -late $memory_slow_derate -cell_delay [get_lib_cells */fakeram_256x128]
@@ -203,7 +210,7 @@ foreach mode {flow capture func shift} {
     set_timing_derate -late $memory_slow_derate -cell_delay [get_lib_cells */fakeram_256x128]
     take_back_under $recovery_margin
     set_input_delay {*}[at_mean_arrival clk] -min -$input_hold_guard [get_ports $guarded_inputs]
-    repair_hold_misses $hold_margin
+    repair_hold_misses $signoff_hold_margin
 }
 report_recovery
 
