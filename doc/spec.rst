@@ -488,11 +488,11 @@ under 3% of each level's own cell area.
 Level       Groups Cells Area (um²) Share of cell area Farthest register
 =========== ====== ===== ========== ================== ==================
 attn_slice  44     836   99.4       1.7%               24.2 um
-attn_engine 63     1,197 142.4      2.5%               23.8 um
+attn_engine 65     1,235 146.9      2.7%               23.7 um
 =========== ====== ===== ========== ================== ==================
 
 The share is taken of the level's final cell area without the spares (5,781
-and 5,605 um² in release 1.2), and the distance is measured from each register
+and 5,541 um² in release 1.2, runs/30), and the distance is measured from each register
 to the nearest group's tie cell, at placement (``reports/spares.txt`` of each
 level). Release 1.1 had 41 and 65 groups (779 and 1,235 cells); the counts
 follow the placement of each build.

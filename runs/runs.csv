@@ -37,3 +37,9 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 29_long_wires,2026-12-23,attn_slice,signoff,31.7,0.0,12.5,0,0,5780.9,clean clone of 64aedda: SIGNOFF PASS with 27 checks as in run 28
 29_long_wires,2026-12-23,attn_engine,signoff,32.0,0.0,3.4,0,0,5642.3,clean clone of 64aedda: 27 checks passed and rtl failed (a lane array under 16 gated clocks reads as a memory with several write clocks); logic 7.991 mW (-20.9%); sign-off drop 1.44%
 29_long_wires,2026-12-23,attn_engine,groute,-1221.4,-403197.0,3.6,635,,,build I from 7257b77 (lane registers in generate blocks): the global-route stage stopped after its setup repair was taken back for hold; reverted in b8f55eb
+30_lane_registers,2026-12-23,attn_engine,groute,-1221.4,-403195.4,3.6,,,,build I trial: ring_clk lockup hops held at shift's relation in the layout's own mode; global route's setup repair still taken back (hold stuck at u_bist_ctrl.state[1] through the rst_n bypass)
+30_lane_registers,2026-12-23,attn_engine,groute,-0.0,0.0,-3.2,429,,,build J (da85481): rst_n at the mean clock arrival with its bypass setup left out in the layout's own mode; setup repair kept
+30_lane_registers,2026-12-23,attn_engine,eco,32.0,0.0,3.5,,,5540.4,build J: sign-off rtl and electrical pass alone (worst slew 0.318 ns); flat hold -0.7 ps on ld_data[244]
+30_lane_registers,2026-12-23,attn_engine,eco,32.0,0.0,3.5,,,5540.6,build K (1329a3f): 8 ps hold guard on every core-clock input; flat hold 2.1 ps; sign-off electrical 0.325 ns on load_slew9431/A
+30_lane_registers,2026-12-23,attn_engine,eco,32.0,0.0,3.5,,,5540.6,build L (22638c4): 16 long-wire drivers to SLVT after the last routing; clean clone: slice SIGNOFF PASS; engine 27 checks pass and slack fails (hold -1.5 ps at FF on 5 ends)
+30_lane_registers,2026-12-23,attn_engine,eco,32.1,0.0,11.4,,,5596.3,build M (32d9a15): the last hold repair keeps 12 ps
