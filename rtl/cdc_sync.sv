@@ -1,5 +1,8 @@
-// Two-stage synchronizer for a level
+// Two-stage synchronizer for a level. With RESET off the stages have no reset
+// and always follow the source, which suits a level that a port reads while
+// its own domain's clock runs through that domain's reset.
 module cdc_sync #(
+  parameter bit   RESET = 1'b1,
   parameter logic RESET_VALUE = 1'b0
 ) (
   input  logic clk,
@@ -11,7 +14,7 @@ module cdc_sync #(
   logic meta;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (RESET && rst) begin
       meta <= RESET_VALUE;
       q <= RESET_VALUE;
     end else begin

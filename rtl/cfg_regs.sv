@@ -90,15 +90,21 @@ module cfg_regs
     end
   end
 
-  // core status
-  cdc_sync u_pass_sync (
+  // Core status. ring_clk runs while ring_rst_n is low, so these stages have
+  // no reset: from the first access after a ring reset they hold the core's
+  // level, which a ring reset says nothing about.
+  cdc_sync #(
+    .RESET (1'b0)
+  ) u_pass_sync (
     .clk (ring_clk),
     .rst (rst),
     .d   (pass_running),
     .q   (pass_synced)
   );
 
-  cdc_sync u_bist_sync (
+  cdc_sync #(
+    .RESET (1'b0)
+  ) u_bist_sync (
     .clk (ring_clk),
     .rst (rst),
     .d   (bist_running),

@@ -182,6 +182,7 @@
     logic [31:0] value;
     logic [63:0] data;
     longint seen;
+    longint start;
     int id;
 
     ring.write_scale(-1);
@@ -301,6 +302,60 @@
     end
     load.wait_idle();
     run_pass(256, 1, 1'b1, 4);
+
+    // STATUS in the first cycles that the node serves after a ring reset,
+    // with a pass running and then with BIST running
+    load.send_pass(256, 4, 1'b0, 4);
+    wait_cycles(300);
+    ring_reset_read_status(2'b01);
+    load.wait_idle();
+    tap.set_request(1'b1);
+    start = cycle;
+    while (pins.ld_ready === 1'b1 && cycle - start < 200) begin
+      tick();
+    end
+    wait_cycles(600);
+    ring_reset_read_status(2'b10);
+    while (pins.ld_ready !== 1'b1 && cycle - start < 20000) begin
+      tick();
+    end
+    tap.set_request(1'b0);
+    forget_memories();
+  endtask
+
+  // A ring reset, then a STATUS read offered at every ring edge from release
+  // edge 1 on. The reads at edges 1 and 2 are lost, and the six that the node
+  // serves must all show the core's state.
+  task ring_reset_read_status(input logic [1:0] want);
+    int ids[8];
+    logic [47:0] data;
+    bit was_lost;
+    int served;
+    ring.drain();
+    ring.tick();
+    port.ring_rst_n = 1'b0;
+    repeat (4) begin
+      ring.tick();
+    end
+    @(posedge port.ring_clk);
+    #(RING_PERIOD / 8.0);
+    port.ring_rst_n = 1'b1;
+    for (int i = 0; i < 8; i++) begin
+      ids[i] = ring.post(ring.packet(2'd2, 0, 8'h02, 32'd0));
+    end
+    served = 0;
+    for (int i = 0; i < 8; i++) begin
+      ring.wait_result(ids[i], data, was_lost);
+      if (!was_lost) begin
+        served++;
+        if (data[1:0] !== want) begin
+          error($sformatf("STATUS read at ring release edge %0d: expected %0d, seen %h", i + 1, want, data[31:0]));
+        end
+      end
+    end
+    if (served != 6) begin
+      error($sformatf("%0d of 8 STATUS reads after a ring release were served, expected those from edge 3 on", served));
+    end
   endtask
 
   // ---------------------------------------------------------------------------
