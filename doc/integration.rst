@@ -159,14 +159,18 @@ Reset          Clears                                Effect on the other domains
                request
 ============== ===================================== ============================================
 
-A release takes two edges of the domain's clock. Counting the first rising
-edge of ``clk`` at which ``rst_n`` is high as edge 1, ``me_open`` rises at edge
-3 and ``me_credit`` is counted from edge 4. Credits are ignored while
-``me_open`` is low. The link's credit counter is zero after a core reset,
-because beats and credits in flight are lost when either end is reset. The
-chip must therefore:
+``me_valid`` and ``me_open`` fall at the first clk edge after ``rst_n`` is
+asserted. A release takes two edges of the domain's clock. Counting the first
+rising edge of ``clk`` at which ``rst_n`` is high as edge 1, ``me_open`` and
+``ld_ready`` rise at edge 3 and ``me_credit`` is counted from edge 4. Credits
+are ignored while ``me_open`` is low. The link's credit counter is zero after a
+core reset, because beats and credits in flight are lost when either end is
+reset. The chip must therefore:
 
 * reset the matrix engine's end of the link with the same ``rst_n``
+* reset the load-stream source with the same ``rst_n``, as the matrix engine's
+  end of the link is (or let the source take ``ld_ready`` as asynchronous
+  while ``rst_n`` is low)
 * let the matrix engine return its free entries as credits only after it has
   sampled ``me_open`` high
 * never grant the engine more than 63 credits, where its counter saturates.
@@ -364,14 +368,19 @@ Instruction   Register       Length Use
 
 A test runs March C− on all 36 memories at once, 2,560 operations at the
 rate of clk (1.0 GHz in mode bist). It needs ``rst_n`` released and
-``scan_mode`` low. While it runs ``ld_ready`` is low, and a request made
-during a pass waits for the pass to end. The sequence is:
+``scan_mode`` low. A request that is already high at release edge 3 of a core
+reset counts as one made in reset and starts no test, so raise it at least
+three clk cycles after ``rst_n`` rises. While a test runs ``ld_ready`` is low,
+and a request made during a pass waits for the pass to end. A test, finished or
+aborted, leaves the memories' contents undefined, so K, V, Q and dO are loaded
+again before the next pass. The sequence is:
 
 1. Load instruction 0100 and shift a 1 into BIST_REQUEST. The request rises at
    Update-DR.
-2. Wait. From Update-DR to the end of the test the testbench counts 2,582
-   clk cycles on the RTL and in the netlist simulation, about 129 cycles of
-   ``tck`` at 50 MHz, and done reaches the TAP two ``tck`` cycles later. With
+2. Wait. From Update-DR until ``ld_ready`` is high again at the end of the
+   test the testbench counts 2,582 clk cycles on the RTL and in the netlist
+   simulation, about 129 cycles of ``tck`` at 50 MHz, and done reaches the TAP
+   two ``tck`` cycles later. With
    the clocks at those rates we wait 135 ``tck`` cycles in Run-Test/Idle,
    plus the rest of any pass that was running.
 3. Load instruction 0101 and shift out the 39 bits of BIST_STATUS. If done is
@@ -392,8 +401,9 @@ Bits      Field   Meaning
 [38:3]    map     one sticky fail bit for each memory, zero until done
 ========= ======= ===============================================================
 
-Map bit b is status bit b + 3. The slices are numbered 0 to 3 from west to
-east, and K or V memory m of a slice holds elements 16m to 16m+15 of every key.
+An aborted test leaves done, pass and map at zero. Map bit b is status bit
+b + 3. The slices are numbered 0 to 3 from west to east, and K or V memory m of
+a slice holds elements 16m to 16m+15 of every key.
 In the engine's netlist each memory instance is named as below. The slice's
 netlist keeps the memory's hierarchical name as one escaped name.
 

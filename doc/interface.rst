@@ -12,6 +12,8 @@ Engine ports
 ------------
 
 Every port on ``clk`` is launched and captured by a register next to its pin.
+``ld_ready`` comes from a register too, but it also falls at once when
+``rst_n`` is asserted.
 
 ============== === ===== ============ ======= =============================================
 Port           Dir Width Clock        Edge    Function
@@ -50,8 +52,10 @@ Load stream
 
 A beat is transferred in a cycle in which ``ld_valid`` and ``ld_ready`` are both
 high. ``ld_ready`` comes from a register, so it already reflects the beat
-accepted in the previous cycle. Rows are 64 FP8 values, element i in
-``ld_data[8i+7:8i]``.
+accepted in the previous cycle, and it falls at once when ``rst_n`` is
+asserted. While ``ld_ready`` is low the source may change or withdraw its beat,
+and the engine takes the beat present in the accepting cycle. Rows are 64 FP8
+values, element i in ``ld_data[8i+7:8i]``.
 
 ======= ========= ============ ==================================================
 ld_kind Beat      ld_index     Effect
@@ -105,9 +109,11 @@ Bits       Field   Meaning
 [23:20]    head    bias table entry used for the whole pass
 ========== ======= ==============================================================
 
-A command with N or R out of range is accepted and dropped, and no beat comes
-out for it. For a valid command, ``ld_ready`` is low from the cycle after the
-command is accepted until the last beat of the pass has been sent on the link.
+A command with N or R out of range is accepted and dropped like a reserved
+kind, so ``ld_ready`` stays high in the next cycle and no beat comes out for
+it. For a valid command, ``ld_ready`` is low from the cycle after the command is
+accepted until the last beat of the pass has been sent on the link, and high
+again from the third cycle after that beat.
 The pass starts only once every load accepted before it has been written (input
 register, the two-cycle Q and dO write, and the row bus to the slices), so a
 pass command may follow the last load in the next cycle.
@@ -147,7 +153,8 @@ Register ring
 -------------
 
 The ring carries one 48-bit packet per ``ring_clk`` cycle with
-``ring_in_valid``. A packet passes through the node in two cycles.
+``ring_in_valid``. A packet taken at ring edge e leaves for the next node to
+take at edge e+2.
 
 ========== ======= =============================================================
 Bits       Field   Meaning
@@ -168,7 +175,11 @@ Address  Name    Access Contents
 ======== ======= ====== ==================================================
 0x00     ID      RO     0x4154_0002 (release 1.0 read 0x4154_0001)
 0x01     SCALE   RW     [4:0] signed score scale exponent, reset 0
-0x02     STATUS  RO     [0] pass running, [1] BIST running (each synchronized from the core)
+0x02     STATUS  RO     [0] pass running, from the cycle after a valid pass
+                        command is accepted until its last beat has been sent
+                        (waits for the ring and for credits included), [1]
+                        BIST running, from the start of a test to its end.
+                        Each reaches STATUS within three ring cycles.
 0x10-1F  BIAS    RW     [15:0] signed bias of head 0 to 15, LSB 2^-8, reset 0
 others           RO     read as zero, writes have no effect
 ======== ======= ====== ==================================================
@@ -185,7 +196,8 @@ TAP
 The TAP follows IEEE 1149.1 for its state machine, instruction register and
 BYPASS. Its state, instruction and BIST request are reset asynchronously by
 ``tap_trst_n``, so no TCK edge is needed. ``tap_tdo`` changes on the falling edge
-of ``tck`` and is low outside the Shift-IR and Shift-DR states. The block has no
+of ``tck`` and is low outside the Shift-IR and Shift-DR states.
+``tap_trst_n`` drives ``tap_tdo`` low at once. The block has no
 boundary register, so EXTEST and SAMPLE are not provided; the chip's own TAP
 covers the pins.
 
@@ -193,8 +205,10 @@ covers the pins.
 Instruction Register       Length Contents
 =========== ============== ====== =================================================
 0001        IDCODE         32     0x1A77_E001 (manufacturer field zero, for the chip)
-0100        BIST_REQUEST   1      BIST request level, reset 0
-0101        BIST_STATUS    39     captured status, bits below; shifted-in data ignored
+0100        BIST_REQUEST   1      BIST request, reset 0, captures the request level
+0101        BIST_STATUS    39     captured status (bits below), shifted-in data
+                                  reaches ``tap_tdo`` after 39 bits and has no
+                                  effect
 1111, other BYPASS         1      captures 0
 =========== ============== ====== =================================================
 
@@ -213,14 +227,19 @@ up or down (w0); up (r0, w1); up (r1, w0); down (r0, w1); down (r1, w0); up
 or down (r0), with an all-zero and all-one background, 2,560 operations. The
 core side takes the request from a two-stage synchronizer and an edge
 detector, both of which reset to one. A rising edge makes a request pending,
-a falling edge cancels a pending request or aborts a running test.
+a falling edge cancels a pending request or aborts a running test. A request
+that is already high at release edge 3 of a core reset counts as one made in
+reset and starts no test, so raise it at least three clk cycles after ``rst_n``
+rises.
 
 A pending request starts once no load or pass is in progress. From the cycle
 after a request becomes pending, ``ld_ready`` is low, the load path drains and
 the test starts. A request that becomes pending during a pass waits for the
 pass to finish. ``ld_ready`` stays low while the test runs. At the end, done
 and pass are set and the map holds one sticky fail bit per macro. They stay
-until the next start or a core reset.
+until the next start or a core reset. An aborted test leaves done, pass and map
+at zero. A test, finished or aborted, leaves the memories' contents undefined,
+so K, V, Q and dO are loaded again before the next pass.
 
 ========== ============================================================
 Map bits   Macros
@@ -256,12 +275,14 @@ tap_trst_n      TAP state, instruction and request clear   a running BIST is abo
 
 Each release takes two edges of the domain's clock. Counting the first rising
 edge of ``ring_clk`` at which ``ring_rst_n`` is high as edge 1, a packet offered
-at edges 1 and 2 is lost and the node takes packets from edge 3 on. After a
-core reset, counting likewise on ``clk`` and ``rst_n``, ``me_open`` rises at edge
-3, and ``me_credit`` is counted when sampled at edge 4 or later.
+at edges 1 and 2 is lost and the node takes packets from edge 3 on.
+``me_valid`` and ``me_open`` fall at the first clk edge after ``rst_n`` is
+asserted. Counting likewise on ``clk`` and ``rst_n``, ``me_open`` and
+``ld_ready`` rise at edge 3, and ``me_credit`` is counted when sampled at edge 4
+or later.
 
-After a core reset the first pass waits 32 cycles before it fetches SCALE and
-BIAS, so that an acknowledge still in flight from before the reset cannot be
+After a core reset no pass fetches SCALE and BIAS until 32 cycles after release
+edge 3, so that an acknowledge still in flight from before the reset cannot be
 taken for a new one. The memories keep their contents through every reset. No port accepts a
 transfer while the logic behind it is in reset: ``ld_ready`` is low in core
 reset, credits are ignored while ``me_open`` is low, and the ring passes nothing

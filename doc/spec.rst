@@ -110,6 +110,7 @@ cycles from the first partial sum to the first beat, and 6 cycles from the dS
 that completes a beat to that beat. A forward pass of N keys thus gives its
 first beat 73 to 76 cycles plus 8·(ceil(N/4) − 1) after the command. After a
 core reset, the first pass waits up to 32 more cycles (``doc/interface.rst``).
+A pass that waits for the ring to leave reset adds the wait to its fill.
 
 The link can stop the engine. The sequencer issues keys in groups of 16 (four
 slots, which make one dS beat) and holds a group back while the beats already
