@@ -360,9 +360,11 @@ Instruction   Register       Length Use
 ============= ============== ====== ===============================================
 0001          IDCODE         32     0x1A77E001, selected after reset
 0100          BIST_REQUEST   1      request level, where 1 starts a test and 0
-                                    cancels or aborts it
-0101          BIST_STATUS    39     busy, done, pass and the failure map, with
-                                    the data shifted in ignored
+                                    cancels or aborts it; captures the request
+                                    level
+0101          BIST_STATUS    39     busy, done, pass and the failure map;
+                                    shifted-in data reaches ``tap_tdo`` after
+                                    39 bits and has no effect
 1111, others  BYPASS         1      captures 0
 ============= ============== ====== ===============================================
 
@@ -371,7 +373,10 @@ rate of clk (1.0 GHz in mode bist). It needs ``rst_n`` released and
 ``scan_mode`` low. A request that is already high at release edge 3 of a core
 reset counts as one made in reset and starts no test, so raise it at least
 three clk cycles after ``rst_n`` rises. While a test runs ``ld_ready`` is low,
-and a request made during a pass waits for the pass to end. A test, finished or
+and a request made during a pass waits for the pass to end. After an abort or a
+cancel, ``ld_ready`` is high again within 24 clk cycles of the Update-DR that
+lowers the request, or from the third cycle after the last beat of a pass that
+is running then. A test, finished or
 aborted, leaves the memories' contents undefined, so K, V, Q and dO are loaded
 again before the next pass. The sequence is:
 

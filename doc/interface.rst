@@ -238,7 +238,9 @@ the test starts. A request that becomes pending during a pass waits for the
 pass to finish. ``ld_ready`` stays low while the test runs. At the end, done
 and pass are set and the map holds one sticky fail bit per macro. They stay
 until the next start or a core reset. An aborted test leaves done, pass and map
-at zero. A test, finished or aborted, leaves the memories' contents undefined,
+at zero. After an abort or a cancel, ``ld_ready`` is high again within 24 clk
+cycles of the Update-DR that lowers the request, or from the third cycle after
+the last beat of a pass that is running then. A test, finished or aborted, leaves the memories' contents undefined,
 so K, V, Q and dO are loaded again before the next pass.
 
 ========== ============================================================
