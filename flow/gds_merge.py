@@ -60,7 +60,11 @@ def main():
     for index in list(layout.each_top_cell()):
         if index != top.cell_index():
             layout.delete_cell_rec(index)
-    layout.write(args.out)
+    # No date records, so that the same layout always streams to the same file, which the
+    # sign-off's check of the levels compares.
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    layout.write(args.out, options)
     print(f"wrote {args.out}: {top.name}, {len(list(top.each_child_cell()))} cell masters")
 
 
