@@ -15,17 +15,16 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.32 -pitch 5.4 -offset 2.0
-set bump_spacing [expr {$bump_pitch / 2 - $bump_strap_width}]
-add_pdn_stripe -grid core -layer M8 -width $bump_strap_width -spacing $bump_spacing -pitch $bump_pitch \
-    -offset $bump_row_offset
-if {$extra_m8_rows} {
-    add_pdn_stripe -grid core -layer M8 -width $bump_strap_width -spacing $bump_spacing -pitch $bump_pitch \
-        -offset [expr {$bump_row_offset + $bump_pitch / 4}]
-}
-set column_offset [bump_column_offset]
-puts [format "bump columns: M9 offset %.3f um" $column_offset]
-add_pdn_stripe -grid core -layer M9 -width $bump_strap_width -spacing $bump_spacing -pitch $bump_pitch \
-    -offset $column_offset
+set m8_spacing [expr {$m8_rail_pitch / 2 - $power_strap_width}]
+add_pdn_stripe -grid core -layer M8 -width $power_strap_width -spacing $m8_spacing -pitch $m8_rail_pitch \
+    -offset $m8_offset
+# M9 straps stand 2.5 and 7.5 um either side of each bump column, so that every pad covers two
+# straps of each rail.
+set m9_spacing [expr {$m9_rail_pitch / 2 - $power_strap_width}]
+set core_x0 [ord::dbu_to_microns [[[ord::get_db_block] getCoreArea] xMin]]
+set m9_offset [expr {fmod([lindex $bump_origin 0] + $m9_rail_pitch / 4 - $core_x0, $m9_rail_pitch / 2)}]
+add_pdn_stripe -grid core -layer M9 -width $power_strap_width -spacing $m9_spacing -pitch $m9_rail_pitch \
+    -offset [expr {round($m9_offset / 0.004) * 0.004}]
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

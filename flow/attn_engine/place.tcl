@@ -55,6 +55,43 @@ repair_timing -setup
 detailed_placement
 scan_guard_hops $scan_hop_guard
 detailed_placement
+
+# Legalizing can still part a synchronizer's stages, where global placement left the second
+# stage over a slice: one first stage ended 129 um from its second, and the chain joins the two.
+# Such a first stage goes beside its second stage once more, in a row.
+proc in_row {x y width} {
+    foreach row [[ord::get_db_block] getRows] {
+        set box [$row getBBox]
+        if {$y == [$box yMin] && $x >= [$box xMin] && $x + $width <= [$box xMax]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+set parted 0
+foreach meta [[ord::get_db_block] getInsts] {
+    if {![string match *_sync.meta* [$meta getName]]} continue
+    set second [[ord::get_db_block] findInst [regsub {_sync\.meta} [$meta getName] {_sync.q}]]
+    lassign [$meta getLocation] meta_x meta_y
+    lassign [$second getLocation] x y
+    if {abs($meta_x - $x) + abs($meta_y - $y) <= [ord::microns_to_dbu 10.0]} continue
+    set width [[$meta getMaster] getWidth]
+    set height [[$meta getMaster] getHeight]
+    foreach spot [list [list [expr {$x + [[$second getMaster] getWidth]}] $y] [list [expr {$x - $width}] $y] \
+            [list $x [expr {$y + $height}]] [list $x [expr {$y - $height}]]] {
+        lassign $spot spot_x spot_y
+        if {[in_row $spot_x $spot_y $width]} {
+            puts "[$meta getName] goes back beside its second stage"
+            $meta setLocation $spot_x $spot_y
+            incr parted
+            break
+        }
+    }
+}
+if {$parted} {
+    detailed_placement
+}
 check_placement -verbose
 
 check_constrained

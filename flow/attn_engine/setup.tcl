@@ -35,16 +35,19 @@ set row_min_width 14
 set pin_layers_vertical {M5}
 set pin_layers_horizontal {M4}
 
-# power grid: straps on M7 to M9, one bump for each rail every 50 um, on a 20 um landing pad. The
-# bumps stand where the rail's M8 and M9 straps cross; the M8 straps start 5 um into the core,
-# ground first. A second set of M8 straps halfway between the bump rows halves the run along
-# the M7 straps down to the slices' pins: with it the sign-off's drop at the slices' centres fell
-# from 2.03% to 1.46% (runs/20).
+# power grid and bumps. The chip's bump array has one site every 50 um, shared by the two rails
+# in a checkerboard, and its phase against the engine's outline is fixed: the site nearest the
+# die's lower left corner stands at (13.2, 6.6) um and is VDD. Each site has a 20 um landing
+# pad. M9 straps of each rail every 10 um put at least one strap of either rail under every pad,
+# whatever the rail of its site.
 set bump_pitch 50.0
 set bump_pad 20.0
-set bump_strap_width 1.6
-set bump_row_offset 5.0
-set extra_m8_rows 1
+set bump_origin {13.2 6.6}
+set bump_first_rail VDD
+set power_strap_width 1.6
+set m9_rail_pitch 10.0
+set m8_rail_pitch 25.0
+set m8_offset 5.0
 
 # routing: signals up to M7, M8 and M9 for power only; detailed routing starts only from a global
 # route within 20 ps of met timing, and the rows are filled after it
@@ -101,34 +104,3 @@ set scan_enable_branch 12
 set scan_enable_leaf_cell BUFx4_ASAP7_75t_R
 set scan_enable_branch_cell BUFx8_ASAP7_75t_R
 
-# The sign-off's drop analysis joins each slice's current to the grid at the slice's centre
-# (runs/20), so the bump columns are placed as near the four slices' centres as the pitch allows:
-# the offset, modulo the pitch, that leaves the farthest centre nearest a VDD column. Returns
-# the M9 offset from the core's west edge, ground strap first.
-proc bump_column_offset {} {
-    set block [ord::get_db_block]
-    set core_x0 [ord::dbu_to_microns [[$block getCoreArea] xMin]]
-    set residues {}
-    foreach name $::slice_instances {
-        set box [[$block findInst $name] getBBox]
-        set centre [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
-        lappend residues [expr {fmod($centre, $::bump_pitch)}]
-    }
-    set residues [lsort -real $residues]
-    # the widest gap between neighbouring residues, around the circle; the target is the middle
-    # of the arc that holds them all
-    set widest -1.0
-    set count [llength $residues]
-    for {set i 0} {$i < $count} {incr i} {
-        set here [lindex $residues $i]
-        set next [expr {$i + 1 < $count ? [lindex $residues [expr {$i + 1}]] : [lindex $residues 0] + $::bump_pitch}]
-        if {$next - $here > $widest} {
-            set widest [expr {$next - $here}]
-            set arc_start $next
-        }
-    }
-    set target [expr {$arc_start + ($::bump_pitch - $widest) / 2}]
-    set offset [expr {$target - $core_x0 - $::bump_pitch / 2 - $::bump_strap_width / 2}]
-    set offset [expr {fmod(fmod($offset, $::bump_pitch) + $::bump_pitch, $::bump_pitch)}]
-    return [expr {round($offset / 0.004) * 0.004}]
-}
