@@ -222,8 +222,8 @@ Power
 -----
 
 The engine has one supply, ``VDD`` and ``VSS``. Its supply pins are its M9
-straps, 1.6 um wide, one of each rail every 50 um, with the VSS and VDD straps
-25 um apart. The slices bring their supply out on M6, where the top's M7
+straps, 1.6 um wide, one of each rail every 10 um, with the VSS and VDD straps
+5 um apart. The slices bring their supply out on M6, where the top's M7
 straps cross them every 5.4 um.
 
 ======= ======== ============================ =============================
@@ -236,26 +236,26 @@ top     M1, M2   rails of 18 nm               0.54 um (every row)
 top     M5, M6   0.12 and 0.288 um            5.4 um
 top     M7       0.544 um                     5.4 um
 top     M8       1.6 um                       25 um for each rail
-top     M9       1.6 um, the supply pins      50 um for each rail
+top     M9       1.6 um, the supply pins      10 um for each rail
 ======= ======== ============================ =============================
 
 Each memory has M5 straps of its own that take its M4 rails up to M6.
 
-The bumps form a 50 um array for each rail, one VDD and one VSS bump in each
-50 by 50 um, each on a 20 um landing pad. A bump of a rail stands where that
-rail's M8 and M9 straps cross, and the M8 straps start 5 um into the core,
-ground first. ``make bump-sources`` writes the positions of the routed
-layout into ``signoff/attn_engine.bumps.toml``, which the sign-off reads, and
-the chip's bump map must put a bump at each of them. In the current
-layout the VDD bumps stand at x = 49.504 + 50i um (i from 0 to 11) and
-y = 31.88 + 50j um (j from 0 to 5), and the VSS bumps at x = 24.504 + 50i um
-(i from 0 to 12) and y = 6.88 + 50j um (j from 0 to 6), from the die's lower
-left corner. The columns are placed so that each slice's centre lies as near
-a VDD column as the pitch allows, and the M8 straps halfway between the bump
-rows carry no bumps. The outer VSS pads reach up to 8.1 um past the die's edge.
-Because 626.40 and 313.20 um are not multiples of 50 um, a chip-wide bump
-array stays regular only if the engines are placed in one orientation and at
-offsets from each other that are whole multiples of 50 um. A mirrored engine
+The engine is fed from the chip's 50 um bump array, whose sites VDD and VSS
+share in a checkerboard, each site with a 20 um landing pad. The chip must
+place the array at this phase against the engine's outline: sites at
+x = 13.2 + 50i um (i from 0 to 12) and y = 6.6 + 50j um (j from 0 to 6) from
+the die's lower left corner, VDD where i + j is even and VSS where it is odd,
+which gives 46 VDD and 45 VSS bumps. The outer pads reach 3.4 um past the
+die's edge. The M9 straps stand 2.5 and 7.5 um either side of each site
+column, so each pad covers two straps of each rail and joins only those of
+its own rail. ``make bump-sources`` writes the feed points of the routed
+layout into ``signoff/attn_engine.bumps.toml``, which the sign-off reads. At
+another phase every pad still covers at least one strap of each rail, but the
+drop figures below hold only for this one. Because 626.40 and 313.20 um are not
+multiples of 50 um, the array stays regular across several engines only if
+they are placed in one orientation, at offsets that are whole multiples of
+50 um whose counts in x and y add up to an even number. A mirrored engine
 would move its bumps off the array.
 
 The static drop is checked twice, each against a share of the 3% that the
@@ -264,17 +264,18 @@ engine's top gets 2.4% and a slice 0.6%. The sign-off command takes its
 configured workload at 1.0 times, against 1.92% and 0.48%. The project's own
 check (``make ir-slice``, then ``make ir-engine``) takes 1.25 times the worse
 of the full-rate forward workload and BIST running all 36 memories at once,
-with 3 mW for each active memory, against 2.4% and 0.6%.
+with 3 mW for each active memory, against 2.4% and 0.6%. The figures come
+from the build of commit b682fdb (runs/31), with the engine fed at the bumps
+above.
 
 ================= ======================= ======== ======= =============================
 Check             Load                    Level    Limit   VDD / VSS
 ================= ======================= ======== ======= =============================
-sign-off          workload, 1.0 times     slice    0.48%   0.14% / 0.15%
-sign-off          workload, 1.0 times     engine   1.92%   to be filled from the closing
-                                                           run
-own check         worse of forward and    slice    0.6%    0.418% / 0.415% (BIST)
+sign-off          workload, 1.0 times     slice    0.48%   0.132% / 0.129%
+sign-off          workload, 1.0 times     engine   1.92%   1.727% / 1.506%
+own check         worse of forward and    slice    0.6%    0.297% / 0.305% (BIST)
                   BIST, 1.25 times
-own check         worse of forward and    engine   2.4%    2.061% / 1.565% (BIST)
+own check         worse of forward and    engine   2.4%    1.308% / 1.496% (BIST)
                   BIST, 1.25 times
 ================= ======================= ======== ======= =============================
 

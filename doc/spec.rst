@@ -449,8 +449,8 @@ attn_engine 626.40 by 313.20 um      624.24 by 311.04 um
 Slices route on M1 to M6 and bring their supply pins out on M6. The top routes
 signals up to M7. Its grid has M1 and M2 rails and M5 and M6 straps over its
 own cells, M7 straps every 5.4 um over everything, which meet the slices' M6
-pins, and M8 and M9 straps at the bump pitch, with bumps 50 um apart for each
-rail on M9.
+pins, M8 straps every 25 um and M9 straps every 10 um for each rail, under a
+50 um bump array whose sites VDD and VSS share.
 
 Spare cells
 -----------
@@ -544,11 +544,12 @@ the budget's load:
   busiest of the four slices' activity, against 0.6%. It writes each slice's
   power for the top.
 * The engine is judged on its routed database with the slices as blocks at
-  their own power, against 2.4%. It is fed at its bumps, one for each rail
-  every 50 um where the rail's M8 and M9 straps cross, each bump a set of
-  points 2 um apart on the M9 strap under its 20 um pad. The points are the
-  ones that the sign-off's configuration includes (``make bump-sources``
-  writes them from the grid), and they become the rails' only pins.
+  their own power, against 2.4%. It is fed from the chip's 50 um bump array,
+  whose sites alternate between VDD and VSS in a checkerboard at the phase
+  that the integration notes require, each bump a set of points 2 um apart on
+  the M9 straps of its rail under its 20 um pad. The points are the ones that
+  the sign-off's configuration includes (``make bump-sources`` writes them
+  from the grid), and they become the rails' only pins.
 * The grid takes the kit's sheet resistance of each metal and the resistance
   of each cut, the same values that the sign-off's analysis uses.
 * The worst drop is read from the voltage of every cell's and memory's supply
@@ -556,19 +557,21 @@ the budget's load:
   voltage file that cannot be read fails the check. ``make ir-bad`` runs the
   slice at ten times its load and must see the check fail by its limit.
 
-At ARRAY_WIDTH 8 both levels pass: the slice with 0.418% VDD and 0.415% VSS
-and the engine with 2.06% and 1.57%, both at the BIST load. The sign-off reads
-0.145% at the slice and, on the engine with each slice at its own run's power,
-the figure that the README gives. The two checks differ in more than the load.
-The sign-off's memories count the 2.82 mW that their Liberty states in every
-cycle, since it cannot take a memory below that, where the own check counts
-3 mW only for a memory that is enabled. The placement tool, in which the own
-check runs, spreads a block's power over all of its pin nodes, while the
-sign-off's analysis joins it at the node of each pin nearest the block's
-centre. At the same load and bumps the two agree within 2% on VDD (runs/20).
+At ARRAY_WIDTH 8 both levels pass, both at the BIST load: the slice with
+0.297% VDD and 0.305% VSS, and the engine with 1.308% and 1.496% (runs/31).
+The sign-off reads the engine at 1.727% and 1.506%, worst at the slices' centres. The two checks differ in
+more than the load. The sign-off's memories count the 2.82 mW that their
+Liberty states in every cycle, since it cannot take a memory below that, where
+the own check counts 3 mW only for a memory that is enabled. The placement
+tool, in which the own check runs, spreads a block's power over all of its pin
+nodes, while the sign-off's analysis joins it at the node of each pin nearest
+the block's centre.
 
-The engine's grid answers the sign-off's way of joining the slices. Its bump
-columns are placed as near the four slices' centres as the 50 um pitch
-allows, and a second set of M8 straps halfway between the bump rows gives each
-rail an M8 strap every 25 um. Together they took the sign-off's drop at the
-slices' centres from 2.09% to 1.46% at the same load (runs/20).
+The engine's grid answers the shared array. A bump joins only its own rail's
+straps, and along a row or a column the sites of one rail stand 100 um apart,
+so each rail needs M9 straps under every site column. With a strap of each
+rail every 10 um, placed 2.5 and 7.5 um either side of each column, every pad
+covers two straps of its own rail. M9 carries nothing else, and at the kit's
+0.4 ohm a square its width sets most of the drop between the bumps: with one
+strap of each rail every 50 um the drop had depended on the distance to the
+bumps (2.09% at the slices' centres in runs/20).

@@ -43,3 +43,8 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 30_lane_registers,2026-12-23,attn_engine,eco,32.0,0.0,3.5,,,5540.6,build K (1329a3f): 8 ps hold guard on every core-clock input; flat hold 2.1 ps; sign-off electrical 0.325 ns on load_slew9431/A
 30_lane_registers,2026-12-23,attn_engine,eco,32.0,0.0,3.5,,,5540.6,build L (22638c4): 16 long-wire drivers to SLVT after the last routing; clean clone: slice SIGNOFF PASS; engine 27 checks pass and slack fails (hold -1.5 ps at FF on 5 ends)
 30_lane_registers,2026-12-23,attn_engine,eco,32.1,0.0,11.4,,,5596.3,build M (32d9a15): the last hold repair keeps 12 ps
+31_status_and_bumps,2026-12-23,attn_engine,eco,32.7,0.0,11.8,,,,build 1 (STATUS fix; M9 straps every 10 um at a 3.08 um offset): own drop 1.305% / 1.617%; engine scan check failed (hop of 128.8 um between u_cfg_fetch.u_acknowledge_sync stages)
+31_status_and_bumps,2026-12-23,attn_engine,groute,-1972.2,-1182257.6,2.9,,,,build 2 (every cell legalized before the synchronizer pairing): setup repair taken back (RSZ-9930); stopped
+31_status_and_bumps,2026-12-23,attn_engine,eco,32.7,0.0,11.8,,,5741.3,build 3 (b682fdb): own drop 1.308% / 1.496%; clean clone: slice SIGNOFF PASS; engine 27 checks pass and goals fails (cell area 5885.9 with spares against 5799.4)
+31_status_and_bumps,2026-12-23,attn_engine,eco,32.2,0.0,11.9,,,5720.0,trial on build 3: idle setup-repair buffers taken out at 174 ps slew bound (341 out); shift hold FF 0.7 ps; not kept
+31_status_and_bumps,2026-12-23,attn_engine,eco,34.5,0.0,10.9,,,5701.4,trial on build 3: idle setup-repair buffers taken out at 294 ps slew bound (627 out); shift hold FF 0.2 ps; not kept
