@@ -147,5 +147,6 @@ Not run or not closed
 
 - The engine is not signed off: ``goals`` fails on cell area, as above.
 - The drop figures hold only for the bump array at the phase that the integration notes give.
-- The checks on the rest of the issue ran as in runs/30; ``make handoff`` and ``make
-  check-views`` ran on the project's build, which holds the clean run's build.
+- ``make handoff`` and ``make check-views`` passed on the project's build, which holds the clean
+  run's build, and ``signoff lock`` passes in the project's checkout. The engine's verdict with the
+  pending row (OPEN) was not run again.
