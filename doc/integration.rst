@@ -8,7 +8,7 @@ west to east, and a top that holds the query and output-gradient memories, the
 reduction, the link to the matrix engine, the register ring node, the TAP and
 the BIST controller. There are 36 memories (the kit's ``fakeram_256x128``),
 eight in each slice and four in the top. Every signal port is registered next
-to its pin.
+to its pin, and ``ld_ready`` also falls at once when ``rst_n`` is asserted.
 
 The ports, registers and reset rules are given in the interface description
 (``doc/interface.rst``) and the design in the specification
