@@ -148,5 +148,6 @@ Not run or not closed
 - The engine is not signed off: ``goals`` fails on cell area, as above.
 - The drop figures hold only for the bump array at the phase that the integration notes give.
 - ``make handoff`` and ``make check-views`` passed on the project's build, which holds the clean
-  run's build, and ``signoff lock`` passes in the project's checkout. The engine's verdict with the
-  pending row (OPEN) was not run again.
+  run's build, and ``signoff lock`` passes in the project's checkout. The engine's sign-off on the
+  project's build with the pending row: ``SIGNOFF OPEN attn_engine (not signed off): 29 passed;
+  open: goals`` (lock and record among the passes).
