@@ -174,7 +174,7 @@ $(ENGINE)/cts.stamp: $(ENGINE)/place.odb $(SLICE_VIEWS) $(ENGINE_FLOW) flow/attn
 $(ENGINE)/cts.odb: $(ENGINE)/cts.stamp
 	$(call layout_step,attn_engine,cts)
 
-$(ENGINE)/groute.stamp: $(ENGINE)/cts.odb $(SLICE_VIEWS) $(ENGINE_FLOW) flow/attn_engine/groute.tcl constraints/attn_engine.sdc FORCE
+$(ENGINE)/groute.stamp: $(ENGINE)/cts.odb $(SLICE_VIEWS) $(ENGINE_FLOW) flow/attn_engine/groute.tcl tools/pnr_hooks.tcl constraints/attn_engine.sdc FORCE
 	$(call stamp,$(FAST_LIBS))
 $(ENGINE)/groute.odb: $(ENGINE)/groute.stamp
 	$(call layout_step,attn_engine,groute)

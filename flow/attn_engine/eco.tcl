@@ -130,6 +130,35 @@ set_dont_use $env(DONT_USE)
 set_routing_layers -signal $signal_layers -clock $clock_layers
 file mkdir $level_dir/reports
 
+# Drivers that the design-rule repair before the last routing left strong enough can still end
+# over the limit once that routing has moved their wires: without the cures of nets that
+# neighbours could throw, build 1 of runs/32 left a 171 um wire in the south strip at 212 ps
+# before the last routing and 424 ps after it, against the cells' 320, and a slice input at
+# 272 ps against its 247. While a pin reads over its limit on the final wires, the design rules
+# are repaired on them and the changed nets routed again, at most the given number of rounds.
+proc repair_final_slews {rounds reports spef} {
+    for {set round 1} {$round <= $rounds} {incr round} {
+        set over [sta::max_slew_violation_count]
+        puts "final wires: $over pins over their slew limit"
+        if {$over == 0} {
+            return
+        }
+        set before [layout_state]
+        remove_fillers
+        global_route -start_incremental
+        repair_design -slew_margin $::routed_slew_margin
+        route_changes $before $reports
+        finish_routing $reports
+        extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+        read_extracted_parasitics $spef
+    }
+    set over [sta::max_slew_violation_count]
+    puts "final wires: $over pins over their slew limit"
+    if {$over} {
+        error "$over pins stay over their slew limit after $rounds rounds of repair on the final wires"
+    }
+}
+
 # The layout's own mode holds every path of the functional, capture and BIST modes at once.
 read_constraints $sdc flow
 set_propagated_clock [all_clocks]
@@ -233,6 +262,9 @@ finish_routing $level_dir/reports
 # 5.4 ps, so the cells of paths still under the guard band then move to SLVT.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 read_extracted_parasitics $level_dir/eco.spef
+read_constraints $sdc flow
+set_propagated_clock [all_clocks]
+repair_final_slews 3 $level_dir/reports $level_dir/eco.spef
 foreach mode {flow capture func shift} {
     read_constraints $sdc $mode
     set_propagated_clock [all_clocks]
