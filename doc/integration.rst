@@ -265,8 +265,8 @@ configured workload at 1.0 times, against 1.92% and 0.48%. The project's own
 check (``make ir-slice``, then ``make ir-engine``) takes 1.25 times the worse
 of the full-rate forward workload and BIST running all 36 memories at once,
 with 3 mW for each active memory, against 2.4% and 0.6%. The figures come
-from the build of commit b682fdb (runs/31), with the engine fed at the bumps
-above.
+from the clean build of commit 43e8202 (runs/32), with the engine fed at the
+bumps above.
 
 ================= ======================= ======== ======= =============================
 Check             Load                    Level    Limit   VDD / VSS
@@ -275,7 +275,7 @@ sign-off          workload, 1.0 times     slice    0.48%   0.132% / 0.129%
 sign-off          workload, 1.0 times     engine   1.92%   1.727% / 1.506%
 own check         worse of forward and    slice    0.6%    0.297% / 0.305% (BIST)
                   BIST, 1.25 times
-own check         worse of forward and    engine   2.4%    1.308% / 1.496% (BIST)
+own check         worse of forward and    engine   2.4%    1.273% / 1.427% (BIST)
                   BIST, 1.25 times
 ================= ======================= ======== ======= =============================
 

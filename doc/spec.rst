@@ -558,8 +558,9 @@ the budget's load:
   slice at ten times its load and must see the check fail by its limit.
 
 At ARRAY_WIDTH 8 both levels pass, both at the BIST load: the slice with
-0.297% VDD and 0.305% VSS, and the engine with 1.308% and 1.496% (runs/31).
-The sign-off reads the engine at 1.727% and 1.506%, worst at the slices' centres. The two checks differ in
+0.297% VDD and 0.305% VSS, and the engine with 1.273% and 1.427% (runs/32).
+The sign-off reads the engine at 1.727% and 1.506%, worst at the slices'
+centres. The two checks differ in
 more than the load. The sign-off's memories count the 2.82 mW that their
 Liberty states in every cycle, since it cannot take a memory below that, where
 the own check counts 3 mW only for a memory that is enabled. The placement

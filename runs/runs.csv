@@ -48,3 +48,6 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 31_status_and_bumps,2026-12-23,attn_engine,eco,32.7,0.0,11.8,,,5741.3,build 3 (b682fdb): own drop 1.308% / 1.496%; clean clone: slice SIGNOFF PASS; engine 27 checks pass and goals fails (cell area 5885.9 with spares against 5799.4)
 31_status_and_bumps,2026-12-23,attn_engine,eco,32.2,0.0,11.9,,,5720.0,trial on build 3: idle setup-repair buffers taken out at 174 ps slew bound (341 out); shift hold FF 0.7 ps; not kept
 31_status_and_bumps,2026-12-23,attn_engine,eco,34.5,0.0,10.9,,,5701.4,trial on build 3: idle setup-repair buffers taken out at 294 ps slew bound (627 out); shift hold FF 0.2 ps; not kept
+32_noise_cures,2026-12-23,attn_engine,eco,23.4,0.0,11.9,,,5556.2,build 1 (global-route repairs without the crosstalk cures; from b682fdb's cts.odb): sign-off electrical 2 pins over slew (rebuffer3462/A 0.3967 ns; u_slice2/rb_data[386] 0.256 ns)
+32_noise_cures,2026-12-23,attn_engine,eco,24.8,0.0,11.9,,,5555.1,build 2 (f9f290a): slew repair on the final wires (3 pins; 1 round); sign-off slack/electrical/size/power pass
+32_noise_cures,2026-12-23,attn_engine,eco,24.8,0.0,11.9,,,5555.1,clean clone of 43e8202: slice SIGNOFF PASS; engine SIGNOFF PASS (28 checks; cell area 5699.8 with spares); every own check passes

@@ -1,20 +1,20 @@
 name,figure,value
 attn_engine,bench_bwd_row_cycles,4096
 attn_engine,bench_fwd_row_cycles,2048
-attn_engine,cell_area_um2,5885.93
+attn_engine,cell_area_um2,5699.76
 attn_engine,core_area_um2,194164
 attn_engine,die_area_um2,196188
 attn_engine,excepted_endpoints,726
 attn_engine,exceptions,7
-attn_engine,hold_slack_ns,0.010189
-attn_engine,logic_power_mw,8.02674
+attn_engine,hold_slack_ns,0.010633
+attn_engine,logic_power_mw,8.00561
 attn_engine,max_delays_ns,1
 attn_engine,period_ns,1
-attn_engine,power_mw,161.242
+attn_engine,power_mw,161.22
 attn_engine,setup_slack_ns,0
 attn_engine,synth_cells,19051
 attn_engine,timed_endpoints,86047
-attn_engine,wire_length_um,712948
+attn_engine,wire_length_um,717491
 attn_engine-eco,bench_bwd_row_cycles,4096
 attn_engine-eco,bench_fwd_row_cycles,2048
 attn_engine-eco,cell_area_um2,6104.62
