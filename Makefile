@@ -3,6 +3,7 @@
 include tools/tools.mk
 include model/model.mk
 include tb/bench.mk
+include tests/bench/fetch.mk
 include scripts/netlist_sim.mk
 include scripts/ir.mk
 include ci.mk
