@@ -28,10 +28,10 @@ define signoff_partial
 	  grep -A12 "^FAIL" $(3).log || tail -n 20 $(3).log; echo "signoff failed (exit $$status), log in $(3).log"; exit 1; fi
 endef
 
-# design, the locked testbench, mutants and coverage of the engine, and design and the locked
-# testbench of the slice
+# design, the locked testbench, mutants and coverage (both with the second bench) and the
+# planted faults of the engine, and design and the locked testbench of the slice
 ci-function:
-	$(call signoff_partial,signoff/attn_engine.toml,--only lock$(comma)design$(comma)bench$(comma)mutants$(comma)coverage -j $(MUTANT_JOBS),$(CI_SIGNOFF)/engine-function)
+	$(call signoff_partial,signoff/attn_engine.toml,--only lock$(comma)design$(comma)bench$(comma)mutants$(comma)coverage$(comma)faults -j $(MUTANT_JOBS),$(CI_SIGNOFF)/engine-function)
 	$(call signoff_partial,signoff/attn_slice.toml,--only lock$(comma)design$(comma)bench -j $(MUTANT_JOBS),$(CI_SIGNOFF)/slice-function)
 
 # constraints and taps of each level before routing: the placed slice, the synthesized engine

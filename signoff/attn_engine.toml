@@ -25,6 +25,41 @@ lef = "$slice_dir/attn_slice.lef"
 gds = "$slice_dir/final.gds"
 lib = { slow = "$slice_dir/attn_slice_ss.lib", typical = "$slice_dir/attn_slice_tt.lib", fast = "$slice_dir/attn_slice_ff.lib" }
 
+# A second bench of the engine, with the locked bench's classes: core resets while a pass's
+# settings fetch is in the ring domain, each followed by a pass taken at the release. The locked
+# bench has no such step, so the fault below passed every run of it. The sign-off's mutants and
+# coverage checks run it beside the locked bench (not at a release); its bench check does not,
+# and make bench-fetch runs it alone.
+[[extra_bench]]
+top = "attn_fetch_tb"
+files = [
+    "tb/attn_fault_pkg.sv",
+    "tb/attn_ref_pkg.sv",
+    "tb/attn_scoreboard_pkg.sv",
+    "tb/attn_bench_pkg.sv",
+    "tb/attn_port_if.sv",
+    "tb/fakeram_256x128.sv",
+    "tests/bench/attn_fetch_tb.sv",
+]
+inc = ["tb", "rtl"]
+plusargs = ["+seed=1"]
+timescale = "1ns/1ps"
+
+# The fetch's settle flag inverted: a pass taken at once after a core reset fetches at once, and
+# can take the ring's answer to the request that the reset cut. The second bench must fail on
+# both counts: a first beat too early, and sums of another head's BIAS.
+[[fault]]
+name = "fetch_settle_inverted_fill"
+patch = "tests/faults/fetch_settle_inverted.patch"
+command = "make bench-fetch"
+says = "expected at least"
+
+[[fault]]
+name = "fetch_settle_inverted_sums"
+patch = "tests/faults/fetch_settle_inverted.patch"
+command = "make bench-fetch"
+says = "values differ"
+
 # modes, one constraint file chosen by SIGNOFF_MODE
 [[mode]]
 name = "func"
